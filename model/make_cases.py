@@ -1,6 +1,6 @@
 """Write the testbench's case files from the reference model.
 
-Run from the repository root: python3 -m model.make_cases [output folder]
+Run from the repository root: python3 -m model.make_cases [output folder [TCM levels]]
 """
 
 import os
@@ -45,11 +45,11 @@ def report_lines(model):
         # higher TCM levels in the upper bits, as on the bwd_ ports
         for name in ("tcm_bei", "tcm_bdi", "dmt"):
             bits = 4 if name == "tcm_bei" else 1
-            for level in reversed(range(TCM_LEVELS)):
+            for level in reversed(range(model.tcm_levels)):
                 fields.append((pack(getattr(report, name)[level], bits), 4 * bits))
         for field_value, width in fields:
             value = (value << width) | field_value
-        yield f"{value:0{REPORT_DIGITS}x}"
+        yield f"{value:0{report_digits(model.tcm_levels)}x}"
 
 
 def register_lines(model):
@@ -139,10 +139,13 @@ def errors_traffic():
 
 ERRORS_OFFSET = 37
 TCM_LEVELS = 2
-REPORT_DIGITS = (44 + 24 * TCM_LEVELS) // 4
 
 
-def errors_case():
+def report_digits(tcm_levels):
+    return (44 + 24 * tcm_levels) // 4
+
+
+def errors_case(tcm_levels=TCM_LEVELS):
     traffic = errors_traffic()
     words = words_of(traffic.stream(ERRORS_OFFSET))
     gaps = random_gaps(len(words), seed=37, chance=0.02, longest=3)
@@ -151,7 +154,7 @@ def errors_case():
     for number in (1, 1 + WORDS_PER_FRAME, 1 + 9 * WORDS_PER_FRAME):
         gaps[number] = 1
     cycles = present(words, gaps, seed=37, idle=16, trailing=16)
-    model = Deframer(tcm_levels=TCM_LEVELS).run(cycles)
+    model = Deframer(tcm_levels=tcm_levels).run(cycles)
     model.counter_snapshot()
     return cycles, model
 
@@ -160,13 +163,16 @@ def write_case(folder, cycles, model):
     os.makedirs(folder, exist_ok=True)
     write(os.path.join(folder, "rx.hex"), rx_lines(cycles), 129)
     write(os.path.join(folder, "pl.hex"), payload_lines(model), 137)
-    write(os.path.join(folder, "bwd.hex"), report_lines(model), REPORT_DIGITS)
+    write(os.path.join(folder, "bwd.hex"), report_lines(model), report_digits(model.tcm_levels))
     write(os.path.join(folder, "regs.hex"), register_lines(model), 11)
 
 
 def main(arguments):
     output = arguments[0] if arguments else DEFAULT_OUTPUT
-    cycles, model = errors_case()
+    tcm_levels = int(arguments[1]) if len(arguments) > 1 else TCM_LEVELS
+    if tcm_levels not in (0, 1, 2):
+        sys.exit(f"TCM levels must be 0, 1 or 2, not {tcm_levels}")
+    cycles, model = errors_case(tcm_levels)
     write_case(os.path.join(output, "errors"), cycles, model)
     assert len(model.payload) == sum(valid for valid, _ in cycles)
     assert len(model.reports) == 13

@@ -4,6 +4,8 @@ import filecmp
 import os
 import sys
 
+import pytest
+
 # the model package lives at the repository root, which pytest does not put on the path
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
@@ -309,6 +311,57 @@ def test_errors_case_counts():
             assert value == expected.get(address, 0), hex(address)
     for address, value in expected.items():
         assert registers[address] == value, hex(address)
+
+
+def absent_bits(address, tcm_levels):
+    """Bits of a register that belong to TCM levels the design does not have."""
+    mask = 0
+    for level in range(tcm_levels, 2):
+        offset = address & 0x7F
+        if 0x100 <= address < 0x300 and (0x20 + 0x10 * level <= offset < 0x30 + 0x10 * level
+                                         or offset == 0x64 + 4 * level):
+            mask = 0xFFFF_FFFF
+        elif address == 0x0A0:
+            mask |= 0x0101_0101 << (2 + level)
+        elif address == 0x0A4:
+            mask |= 0x0303_0303 << (4 + 2 * level)
+    return mask
+
+
+@pytest.mark.parametrize("tcm_levels", [0, 1])
+def test_errors_case_at_fewer_levels(tcm_levels, tmp_path):
+    full_cycles, full = make_cases.errors_case(2)
+    cycles, model = make_cases.errors_case(tcm_levels)
+    assert cycles == full_cycles
+    assert model.payload == full.payload
+
+    # section, path and the present TCM levels report as at two levels
+    assert len(model.reports) == len(full.reports) == 13
+    for report, full_report in zip(model.reports, full.reports):
+        for name in ("cycle", "sm_bei", "sm_bdi", "pm_bei", "pm_bdi", "dmp"):
+            assert getattr(report, name) == getattr(full_report, name), name
+        for name in ("tcm_bei", "tcm_bdi", "dmt"):
+            assert getattr(report, name) == getattr(full_report, name)[:tcm_levels], name
+
+    # registers of absent levels read 0, the rest as at two levels
+    registers = model.registers()
+    full_registers = full.registers()
+    assert registers.keys() == full_registers.keys()
+    assert registers[0x000] == 0x0DF4_0001 | tcm_levels << 8
+    for address, value in registers.items():
+        if address not in (0x000, 0x00C):
+            assert value == full_registers[address] & ~absent_bits(address, tcm_levels), hex(address)
+
+    # slice 2's defects in this case are all TCM level 0, so no defect change without it
+    assert registers[0x00C] == (0xB_0005 if tcm_levels == 0 else 0xF_0005)
+
+    # the report line loses 24 bits a level
+    make_cases.write_case(tmp_path, cycles, model)
+    with open(tmp_path / "bwd.hex") as handle:
+        lines = handle.read().split("\n")
+    assert len(lines) == 1 + 13 + 2
+    assert all(len(line) == 11 + 6 * tcm_levels for line in lines[1:-1])
+    assert lines[-2] == "F" * (11 + 6 * tcm_levels)
 
 
 def test_case_files_are_current(tmp_path):
