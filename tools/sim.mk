@@ -26,3 +26,32 @@ xcheck-selftest:
 	  echo "xcheck passed a design with an unreset control output"; exit 1; fi
 	grep -q "XCHECK FAIL" $(XCHECK_DIR)/bad/log
 	echo "xcheck-selftest: the check fails on the faulty design as it should"
+
+# Top-level testbench at one and zero TCM levels
+# The bench never sets dut's parameter, so each setting runs on a copy of dfr_top.sv
+# whose default is changed, with the bench's own TCM_LEVELS set to match.
+BENCH_TCM_DIR := build/bench-tcm
+BENCH_TCM_INPUTS := tb/dfr_tb.sv tb/dfr_tb_tests.svh design.json $(RTL_FILES) $(SIM_MODELS) \
+  $(wildcard model/*.py) scripts/tcm_variant.py tools/bench_runs.sh
+
+.PHONY: bench-tcm bench-tcm-selftest
+bench-tcm: $(BENCH_TCM_DIR)/tcm0/summary.txt $(BENCH_TCM_DIR)/tcm1/summary.txt
+
+$(BENCH_TCM_DIR)/tcm%/summary.txt: $(BENCH_TCM_INPUTS)
+	python3 scripts/tcm_variant.py --levels $* --out $(@D)
+	SIMULATOR=$(SIMULATOR) tools/bench_runs.sh $(@D) $* > $(@D)/summary.tmp; status=$$?; cat $(@D)/summary.tmp; exit $$status
+	mv $(@D)/summary.tmp $@
+
+# The runs must fail on a TCM BDI bit taken from the BEI field, and on a bench
+# built for zero levels around a design with one
+bench-tcm-selftest:
+	python3 scripts/tcm_variant.py --levels 1 --out $(BENCH_TCM_DIR)/bad-field --break rtl/backward_report.sv \
+	  'bwd_tcm_bdi[4*l + s] <= res_tcm_bdi[4*l + s];' 'bwd_tcm_bdi[4*l + s] <= res_tcm_bei[4*l + s];'
+	if SIMULATOR=$(SIMULATOR) tools/bench_runs.sh $(BENCH_TCM_DIR)/bad-field 1; then \
+	  echo "bench-tcm passed a design with a miswired TCM BDI"; exit 1; fi
+	grep -l "^BENCH FAIL" $(BENCH_TCM_DIR)/bad-field/*.log
+	python3 scripts/tcm_variant.py --levels 1 --out $(BENCH_TCM_DIR)/bad-level
+	if SIMULATOR=$(SIMULATOR) tools/bench_runs.sh $(BENCH_TCM_DIR)/bad-level 0; then \
+	  echo "bench-tcm passed a bench built for another TCM_LEVELS"; exit 1; fi
+	grep -l "^BENCH FAIL" $(BENCH_TCM_DIR)/bad-level/*.log
+	echo "bench-tcm-selftest: both faulty inputs fail as they should"
