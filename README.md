@@ -69,7 +69,8 @@ one level.
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs the Python
-tests, the four-state reset check, sign-off's function checks, the flow through
+tests, the four-state reset check, the testbench at `TCM_LEVELS` 0 and 1
+(`make bench-tcm`), sign-off's function checks, the flow through
 placement with its floorplan and scan check, equivalence of the placed netlist
 with the RTL, and the early sign-off check of the constraints.
 
