@@ -93,7 +93,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm function-checks ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters function-checks ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -133,3 +133,51 @@ $(UNIT_DIR)/%.log: tb/unit/%.sv $(UNIT_SOURCES)
 	! grep -q "BENCH FAIL" $@.tmp
 	mv $@.tmp $@
 	@echo "$*: BENCH PASS"
+
+# Counter testbench: saturation and the snapshot rule at the top level, run on its own
+COUNTER_DIR ?= $(BUILD_DIR)/counters
+COUNTER_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module counter_tb -o counter_tb
+
+.PHONY: counters counters-selftest
+counters: $(COUNTER_DIR)/counter_tb.log
+
+$(COUNTER_DIR)/counter_tb.log: tb/counter_tb.sv $(UNIT_SOURCES)
+	rm -rf $(COUNTER_DIR)/rtl && mkdir -p $(COUNTER_DIR)/rtl
+	$(COUNTER_BUILD) --Mdir $(COUNTER_DIR)/rtl $(UNIT_SOURCES) tb/counter_tb.sv > $(COUNTER_DIR)/rtl/build.log 2>&1 \
+	  || { tail -20 $(COUNTER_DIR)/rtl/build.log; exit 1; }
+	$(COUNTER_DIR)/rtl/counter_tb > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	grep -qx "BENCH PASS" $@.tmp || { tail -40 $@.tmp; exit 1; }
+	! grep -q "BENCH FAIL" $@.tmp
+	mv $@.tmp $@
+	@echo "counter_tb: BENCH PASS"
+
+# Faulty copies of the RTL, one counter fault each, on which the bench must fail
+COUNTER_MUTANTS := no_saturation snapshot_drops_increment aligner_no_saturation aligner_snapshot_drops_event
+no_saturation_FILE := saturating_counter.sv
+no_saturation_EDIT := s/count <= '1;/count <= sum[WIDTH-1:0];/
+snapshot_drops_increment_FILE := saturating_counter.sv
+snapshot_drops_increment_EDIT := s/count <= {{(WIDTH - INC_WIDTH){1'b0}}, increment_q};/count <= '0;/
+aligner_no_saturation_FILE := csr_core.sv
+aligner_no_saturation_EDIT := s/if (ev_fas_err && fas_err_count != 32'hFFFF_FFFF)/if (ev_fas_err)/
+aligner_snapshot_drops_event_FILE := csr_core.sv
+aligner_snapshot_drops_event_EDIT := s/fas_err_count <= {31'd0, ev_fas_err};/fas_err_count <= 32'd0;/
+
+counters-selftest: $(addprefix $(COUNTER_DIR)/faults/,$(addsuffix /result.txt,$(COUNTER_MUTANTS)))
+
+.PRECIOUS: $(COUNTER_DIR)/faults/%/source.done
+
+$(COUNTER_DIR)/faults/%/source.done: $(UNIT_SOURCES)
+	rm -rf $(@D) && mkdir -p $(@D)/source
+	cp $(UNIT_SOURCES) $(@D)/source/
+	sed -i "$($*_EDIT)" $(@D)/source/$($*_FILE)
+	! cmp -s $(@D)/source/$($*_FILE) rtl/$($*_FILE)
+	touch $@
+
+$(COUNTER_DIR)/faults/%/result.txt: $(COUNTER_DIR)/faults/%/source.done tb/counter_tb.sv
+	rm -rf $(@D)/obj
+	$(COUNTER_BUILD) --Mdir $(@D)/obj $(addprefix $(@D)/source/,$(notdir $(UNIT_SOURCES))) tb/counter_tb.sv \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(@D)/obj/counter_tb > $(@D)/run.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(@D)/run.log || { tail -20 $(@D)/run.log; echo "counter_tb does not fail on $*"; exit 1; }
+	grep -m 3 "^MISMATCH" $(@D)/run.log > $@
+	@echo "counter_tb fails on $* as it should:" && cat $@
