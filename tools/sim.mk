@@ -55,3 +55,26 @@ bench-tcm-selftest:
 	  echo "bench-tcm passed a bench built for another TCM_LEVELS"; exit 1; fi
 	grep -l "^BENCH FAIL" $(BENCH_TCM_DIR)/bad-level/*.log
 	echo "bench-tcm-selftest: both faulty inputs fail as they should"
+
+# The counter testbench, also built with Verilator by the Makefile's counters target
+COUNTER_SIM_DIR := $(BUILD_DIR)/counters/sim
+
+.PHONY: counters-sim
+counters-sim: $(COUNTER_SIM_DIR)/counter_tb.log
+
+$(COUNTER_SIM_DIR)/counter_tb.log: tb/counter_tb.sv $(RTL_FILES) $(SIM_MODELS)
+	mkdir -p $(COUNTER_SIM_DIR)
+	$(SIMULATOR) sim --top counter_tb --seed 1 tb/counter_tb.sv $(RTL_FILES) $(SIM_MODELS) > $@.tmp 2>&1 \
+	  || (tail -20 $@.tmp; exit 1)
+	grep -qx "BENCH PASS" $@.tmp || (tail -40 $@.tmp; exit 1)
+	! grep -q "BENCH FAIL" $@.tmp
+	mv $@.tmp $@
+	tail -n 1 $@
+
+# The same bench on a faulty copy of the RTL made by the Makefile's counters-selftest rules
+$(BUILD_DIR)/counters/faults/%/sim.txt: $(BUILD_DIR)/counters/faults/%/source.done tb/counter_tb.sv
+	$(SIMULATOR) sim --top counter_tb --seed 1 tb/counter_tb.sv \
+	  $(addprefix $(@D)/source/,$(notdir $(RTL_FILES) $(SIM_MODELS))) > $(@D)/sim.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(@D)/sim.log || (tail -20 $(@D)/sim.log; echo "counter_tb does not fail on $*"; exit 1)
+	grep -m 3 "^MISMATCH" $(@D)/sim.log > $@
+	@echo "counter_tb fails on $* in the simulator as it should:" && cat $@
