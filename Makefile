@@ -93,7 +93,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm counters function-checks ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters counters-sim function-checks ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -134,7 +134,7 @@ $(UNIT_DIR)/%.log: tb/unit/%.sv $(UNIT_SOURCES)
 	mv $@.tmp $@
 	@echo "$*: BENCH PASS"
 
-# Counter testbench: saturation and the snapshot rule at the top level, run on its own
+# Counter testbench, run on its own beside the sign-off bench
 COUNTER_DIR ?= $(BUILD_DIR)/counters
 COUNTER_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module counter_tb -o counter_tb
 
@@ -162,7 +162,7 @@ aligner_no_saturation_EDIT := s/if (ev_fas_err && fas_err_count != 32'hFFFF_FFFF
 aligner_snapshot_drops_event_FILE := csr_core.sv
 aligner_snapshot_drops_event_EDIT := s/fas_err_count <= {31'd0, ev_fas_err};/fas_err_count <= 32'd0;/
 
-counters-selftest: $(addprefix $(COUNTER_DIR)/faults/,$(addsuffix /result.txt,$(COUNTER_MUTANTS)))
+counters-selftest: $(foreach fault,$(COUNTER_MUTANTS),$(COUNTER_DIR)/faults/$(fault)/result.txt $(COUNTER_DIR)/faults/$(fault)/sim.txt)
 
 .PRECIOUS: $(COUNTER_DIR)/faults/%/source.done
 
