@@ -78,6 +78,8 @@ Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`, `place`
 `views` (GDS, LEF, Liberty, netlist, SPEF and SDC), and `make signoff`, which
 rebuilds every stage from a clean checkout and runs the full sign-off.
 
+`make counters` (Verilator) and `make counters-sim` (the simulator), both part of `make ci`, run the counter testbench `tb/counter_tb.sv`, which checks saturation and the snapshot rule at exact cycles, and `make counters-selftest` shows it failing on four faulty copies of the counters.
+
 The project needs the installed sign-off command `signoff` (only its
 `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout, Verilator and Python 3 with pytest. The synthesis,
