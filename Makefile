@@ -162,7 +162,17 @@ aligner_no_saturation_EDIT := s/if (ev_fas_err && fas_err_count != 32'hFFFF_FFFF
 aligner_snapshot_drops_event_FILE := csr_core.sv
 aligner_snapshot_drops_event_EDIT := s/fas_err_count <= {31'd0, ev_fas_err};/fas_err_count <= 32'd0;/
 
-counters-selftest: $(foreach fault,$(COUNTER_MUTANTS),$(COUNTER_DIR)/faults/$(fault)/result.txt $(COUNTER_DIR)/faults/$(fault)/sim.txt)
+counters-selftest: $(foreach fault,$(COUNTER_MUTANTS),$(COUNTER_DIR)/faults/$(fault)/result.txt $(COUNTER_DIR)/faults/$(fault)/sim.txt) \
+  $(COUNTER_DIR)/faults/fixed_lead.txt
+
+# With the cycle correction off, the timed cases miss their cycles and the run must fail
+$(COUNTER_DIR)/faults/fixed_lead.txt: $(COUNTER_DIR)/counter_tb.log
+	mkdir -p $(@D)
+	$(COUNTER_DIR)/rtl/counter_tb +fixed_lead=60 > $(@D)/fixed_lead.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(@D)/fixed_lead.log && grep -q "never hit" $(@D)/fixed_lead.log \
+	  || { tail -20 $(@D)/fixed_lead.log; echo "counter_tb does not fail with a fixed lead"; exit 1; }
+	grep -m 3 "never hit" $(@D)/fixed_lead.log > $@
+	@echo "counter_tb fails with a fixed lead as it should:" && cat $@
 
 .PRECIOUS: $(COUNTER_DIR)/faults/%/source.done
 
