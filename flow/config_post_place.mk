@@ -20,6 +20,13 @@ export CTS_SDC_FILE = $(abspath $(FLOW_SDC))
 export CTS_MACRO_EARLY = 70
 export CTS_MACRO_TOLERANCE = 8
 
+# Register groups of cts_groups.tcl are brought within this tolerance of
+# their targets (ps). A late group's delay cells stop short of the insertion
+# limit of 350 ps, with room for the routed wires.
+export CTS_GROUP_TOLERANCE = 8
+export CTS_GROUP_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_GROUP_INSERTION_LIMIT = 342
+
 # repair after the tree
 # The tree is repaired in POST_CTS_TCL, once the port budgets follow it.
 # Hold is repaired at SS and FF with 15 ps in hand for the routed wires.
