@@ -104,8 +104,8 @@ FINAL_NETLIST ?= $(LAYOUT_DIR)/final/dfr_top.v
 
 own-checks: $(LAYOUT_DIR)/final.done xcheck
 	mkdir -p $(CHECKS_DIR)
-	CLOCK_REPORT_DEF=$(abspath $(FINAL_DEF)) CLOCK_REPORT_SDC=$(abspath $(FLOW_SDC)) \
-	  CLOCK_REPORT_SPEF=$(abspath $(LAYOUT_DIR))/results/asap7/dfr/base/6_final.spef \
+	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
+	  LAYOUT_SPEF=$(abspath $(LAYOUT_DIR))/results/asap7/dfr/base/6_final.spef \
 	  CLOCK_REPORT_OUT=$(abspath $(CHECKS_DIR))/clock.txt openroad -no_splash -exit scripts/clock_report.tcl
 	$(PYTHON) scripts/cell_shares.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/shares.txt
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan --out $(CHECKS_DIR)/scan.txt

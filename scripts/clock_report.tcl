@@ -1,88 +1,41 @@
 # clk_core tree at SS: insertion, skew, port registers and scheduled offsets
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
-
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source [file join [file dirname [info script]] layout_timing.tcl]
+source [setting LAYOUT_GROUPS [file join [file dirname [info script]] .. flow cts_groups.tcl]]
 
 proc late {pin} { get_property $pin arrival_max_rise }
 proc middle {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
 
-proc load_layout {} {
-  set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-  set nldm $platform/lib/NLDM
-  set default_libs {}
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend default_libs {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
-    }
-  }
-  lappend default_libs $nldm/fakeram_256x128.lib
-  foreach lib [setting CLOCK_REPORT_LIBS $default_libs] {
-    read_liberty $lib
-  }
-
-  if {[setting CLOCK_REPORT_DB ""] ne ""} {
-    read_db $::env(CLOCK_REPORT_DB)
-  } elseif {[setting CLOCK_REPORT_DEF ""] ne ""} {
-    set default_lefs [list $platform/lef/asap7_tech_1x_201209.lef \
-      $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-      $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-      $platform/lef/fakeram_256x128.lef]
-    foreach lef [setting CLOCK_REPORT_LEFS $default_lefs] {
-      read_lef $lef
-    }
-    read_def $::env(CLOCK_REPORT_DEF)
-  } else {
-    error "name the layout in CLOCK_REPORT_DB or CLOCK_REPORT_DEF"
-  }
-
-  # The port budgets refer to the built tree's mean arrival.
-  set ::clock_tree_built 1
-  read_sdc [setting CLOCK_REPORT_SDC constraints/func.sdc]
-  set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  # Clock wires are estimated on the layer the flow gives the tree, as in the
-  # flow's own clock tree step.
-  set_wire_rc -clock -layer [setting CLOCK_REPORT_CLOCK_LAYER M5]
-  if {[setting CLOCK_REPORT_SPEF ""] ne ""} {
-    read_spef $::env(CLOCK_REPORT_SPEF)
-  } else {
-    estimate_parasitics -[setting CLOCK_REPORT_PARASITICS placement]
-  }
-}
-
 proc measure {} {
   set clock clk_core
 
-  # Macro clock pins, by slice
-  set macro_pins {}
-  set groups {}
-  foreach cell [get_cells -filter "ref_name == fakeram_256x128"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {![get_property $pin is_clock]} continue
-      set name [get_full_name $pin]
-      dict set macro_pins $name $pin
-      if {[regexp {u_ram_s(\d+)_r\d+} $name -> slice]} {
-        dict lappend groups "macro_s$slice" $pin
-      } else {
-        dict lappend groups macro $pin
-      }
-    }
+  # Scheduled sinks: macro clock pins by slice, and the register groups
+  set groups [macro_clock_groups]
+  set scheduled {}
+  dict for {group pins} $groups {
+    foreach pin $pins { dict set scheduled [get_full_name $pin] $pin }
   }
-
-  # Unscheduled registers
+  set macro_count [dict size $scheduled]
   set registers {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    if {[dict exists $macro_pins $name]} continue
-    dict set registers $name $pin
+    if {[dict exists $scheduled $name]} continue
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    set group ""
+    foreach {candidate offset pattern} $::scheduled_groups {
+      if {[regexp $pattern $cell_name]} { set group $candidate }
+    }
+    if {$group ne ""} {
+      dict lappend groups $group $pin
+      dict set scheduled $name $pin
+    } else {
+      dict set registers $name $pin
+    }
+  }
+  foreach {group offset pattern} $::scheduled_groups {
+    if {![dict exists $groups $group]} { error "scheduled group $group matches no register" }
   }
   if {[dict size $registers] == 0} {
     error "$clock reaches no register"
@@ -124,8 +77,9 @@ proc measure {} {
   dict set result registers [dict size $registers]
   dict set result port_registers [dict size $ports]
   dict set result through_bus_registers [dict size $through]
-  dict set result macro_clock_pins [dict size $macro_pins]
-  set all_late [concat $late_times [lmap pin [dict values $macro_pins] { late $pin }]]
+  dict set result macro_clock_pins $macro_count
+  dict set result scheduled_sinks [dict size $scheduled]
+  set all_late [concat $late_times [lmap pin [dict values $scheduled] { late $pin }]]
   dict set result insertion_max_ps [tcl::mathfunc::max {*}$all_late]
   dict set result insertion_min_ps [tcl::mathfunc::min {*}$all_late]
   dict set result register_late_min_ps [tcl::mathfunc::min {*}$late_times]
@@ -191,7 +145,7 @@ proc judge {result} {
 }
 
 proc write_summary {result checks channel} {
-  foreach key {registers port_registers through_bus_registers macro_clock_pins insertion_max_ps
+  foreach key {registers port_registers through_bus_registers macro_clock_pins scheduled_sinks insertion_max_ps
     insertion_min_ps register_late_min_ps register_late_max_ps skew_ps nominal_late_ps mean_arrival_ps
     port_spread_ps through_bus_late_min_ps through_bus_late_max_ps} {
     if {[dict exists $result $key]} {
@@ -217,7 +171,7 @@ proc write_summary {result checks channel} {
 }
 
 if {[catch {
-  load_layout
+  load_layout SS
   set result [measure]
   set checks [judge $result]
 } message]} {

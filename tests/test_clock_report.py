@@ -29,8 +29,9 @@ def case_def(tmp_path_factory):
 
 def report(case_def, tmp_path, **limits):
     summary = tmp_path / "summary.txt"
-    env = {"CLOCK_REPORT_DEF": str(case_def),
-           "CLOCK_REPORT_SDC": str(CASE / "clock_tree.sdc"),
+    env = {"LAYOUT_DEF": str(case_def),
+           "LAYOUT_SDC": str(CASE / "clock_tree.sdc"),
+           "LAYOUT_GROUPS": str(CASE / "groups.tcl"),
            "CLOCK_REPORT_OUT": str(summary)}
     env.update({key: str(value) for key, value in limits.items()})
     result = run_openroad(SCRIPT, env)
@@ -50,6 +51,8 @@ def test_block_meets_the_limits(case_def, tmp_path):
     assert values["through_bus_registers"] == "2"
     assert values["macro_clock_pins"] == "1"
     assert "offset_macro_s0_ps" in values
+    assert "offset_middle_ps" in values
+    assert values["scheduled_sinks"] == "2"
 
 
 def test_tight_skew_limit_fails(case_def, tmp_path):
