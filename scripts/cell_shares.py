@@ -100,7 +100,7 @@ def subtract(intervals, low, high):
     return left
 
 
-def measure(def_path, lef_paths, hold_prefix):
+def measure(def_path, lef_paths, hold_prefixes):
     sizes = read_lef_sizes(lef_paths)
     units, rows, components, blockages = read_def(def_path)
 
@@ -115,6 +115,7 @@ def measure(def_path, lef_paths, hold_prefix):
     slvt_count = 0
     hold_area = 0.0
     hold_count = 0
+    hold_by_prefix = {prefix: 0 for prefix in hold_prefixes}
     for component in components:
         master = component["master"]
         width, height = sizes[master]["size"]
@@ -136,9 +137,11 @@ def measure(def_path, lef_paths, hold_prefix):
         site_height = site_height or height
         if master.endswith("_SL"):
             slvt_count += 1
-        if component["name"].startswith(hold_prefix) and master.startswith("BUF"):
+        prefix = next((prefix for prefix in hold_prefixes if component["name"].startswith(prefix)), None)
+        if prefix is not None and master.startswith("BUF"):
             hold_area += area
             hold_count += 1
+            hold_by_prefix[prefix] += 1
 
     if cell_count == 0 or not rows:
         raise SystemExit("cell_shares: FAIL, the DEF has no standard cells or no rows")
@@ -152,7 +155,7 @@ def measure(def_path, lef_paths, hold_prefix):
                 free = subtract(free, x1, x2)
         row_area += sum(end - start for start, end in free) * row_height / (units * units)
 
-    return {
+    figures = {
         "cells": cell_count,
         "cell_area_um2": cell_area,
         "hold_buffers": hold_count,
@@ -163,14 +166,19 @@ def measure(def_path, lef_paths, hold_prefix):
         "row_area_um2": row_area,
         "utilization_pct": 100.0 * cell_area / row_area if row_area else float("inf"),
     }
+    for prefix, count in hold_by_prefix.items():
+        figures["hold_buffers_%s" % prefix] = count
+    return figures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the platform's)")
-    parser.add_argument("--hold-prefix", default="hold",
-                        help="instance name prefix of the hold repair's buffers")
+    parser.add_argument("--hold-prefix", action="append",
+                        help="instance name prefix of buffers inserted for hold (default: hold, the repair's "
+                             "buffers in the clock tree stage and the ECO, and scan_clock_delay, the ECO's delay "
+                             "buffers on the APB scan clock)")
     parser.add_argument("--hold-limit", type=float, default=10.0, help="percent of standard-cell area")
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="percent of cells")
     parser.add_argument("--utilization-limit", type=float, default=70.0,
@@ -181,12 +189,13 @@ def main():
     if not os.path.exists(args.def_path):
         print("cell_shares: FAIL, no DEF at %s" % args.def_path)
         return 2
-    figures = measure(args.def_path, args.lef or platform_lefs(), args.hold_prefix)
+    prefixes = args.hold_prefix or ["hold", "scan_clock_delay"]
+    figures = measure(args.def_path, args.lef or platform_lefs(), prefixes)
 
     checks = [
         ("hold_area", figures["hold_area_pct"] < args.hold_limit,
          "hold buffers %d (%s*), %.1f um2, %.2f%% of standard-cell area %.1f um2, limit under %g%%"
-         % (figures["hold_buffers"], args.hold_prefix, figures["hold_area_um2"], figures["hold_area_pct"],
+         % (figures["hold_buffers"], "*, ".join(prefixes), figures["hold_area_um2"], figures["hold_area_pct"],
             figures["cell_area_um2"], args.hold_limit)),
         ("slvt", figures["slvt_pct"] <= args.slvt_limit,
          "SLVT cells %d of %d, %.2f%%, limit %g%%"
