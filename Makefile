@@ -110,6 +110,28 @@ own-checks: $(LAYOUT_DIR)/final.done xcheck
 	$(PYTHON) scripts/cell_shares.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/shares.txt
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan --out $(CHECKS_DIR)/scan.txt
 
+# Hand-off tables from the final layout: the offset table and pin positions
+# (committed under doc/, named after RUN), and port timing by mode and corner
+RUN ?= $(notdir $(abspath $(LAYOUT_DIR)))
+PORT_CASES = func:SS func:TT func:FF shift:SS shift:FF
+FINAL_SPEF ?= $(LAYOUT_DIR)/results/asap7/dfr/base/6_final.spef
+
+.PHONY: tables port-report
+tables: port-report
+	$(PYTHON) scripts/offset_table.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --run $(RUN)
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --run $(RUN)
+
+port-report: $(LAYOUT_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)/ports
+	pids=""; for case in $(PORT_CASES); do \
+	  mode=$${case%:*}; corner=$${case#*:}; \
+	  PORT_MODE=$$mode PORT_CORNER=$$corner LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_DEF=$(abspath $(FINAL_DEF)) \
+	    LAYOUT_SPEF=$(abspath $(FINAL_SPEF)) PORT_OUT=$(abspath $(CHECKS_DIR))/ports/$${mode}_$$corner.txt \
+	    openroad -no_splash -threads 2 -exit scripts/port_timing.tcl > $(CHECKS_DIR)/ports/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	cat $(CHECKS_DIR)/ports/*.txt
+
 # Every stage from the netlist to GDS and the views, then the full sign-off
 signoff: views own-checks
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr
