@@ -856,20 +856,95 @@ the mean arrival, since the port budgets count from there.
 
 The macro clock pins are scheduled 60 to 80 ps early against the nominal tree.
 That lifts hold at the macro inputs, which would otherwise need about five
-buffers per input at FF, and gives the read-to-compare path more time. No
-register group is planned late, because both one-cycle paths meet setup without
-it:
+buffers per input at FF, and gives the read-to-compare path more time. Neither
+of the two fixed one-cycle paths has a multicycle exception:
 
 * macro read data through the byte compare to the change flag, about 515 ps of
   864 ps at SS with derates (the 888.9 ps period less 25 ps uncertainty),
 * the BIP-8 accumulator loop with its overhead mask and slice reduction, about
   410 ps.
 
-Neither path has a multicycle exception. Any scheduled offset stays within
-plus or minus 120 ps of the nominal tree, and a late offset, if timing later
-needs one, is capped at 350 ps less the measured SS nominal. Every scheduled
-group goes into the offset table with its offset and its worst setup and hold
-slack before and after.
+Any scheduled offset stays within plus or minus 120 ps of the nominal tree, and
+a late one stops where its latest sink would pass 350 ps at SS. Every scheduled
+group goes into the offset table (``doc/offsets.rst``) with its offset and its
+worst setup and hold slack before and after.
+
+Useful skew on the feedback paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the macros, register groups get an offset where that raises the worst
+slack of a one-cycle feedback class. Delaying a group by d adds d to the setup
+slack of the paths that end at it and takes d from those that start at it, and
+hold moves the other way. A path from a group to itself, such as an
+accumulator or a counter feeding back on itself, does not move at all. So an
+offset only helps where the paths into a group and out of it are unequal, and
+it costs hold on the side that gains setup. The classes below were timed on the
+routed layout of run route-04, which had only the macros scheduled, with
+extracted parasitics (``scripts/feedback_paths.tcl``, SS setup and FF hold in
+ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 12 12 14
+
+   * - Class
+     - Worst path (launch group to capture group)
+     - SS setup
+     - FF hold
+     - SS setup of the paths into, out of and within the scheduled group
+   * - BIP-8 loop
+     - tag stage to word parity (overhead mask and slice reduction)
+     - 135.3
+     - 16.3
+     - 135.3 / 456.2 / 648.2
+   * - BIP-8 loop
+     - accumulator to itself
+     - 591.5
+     - 19.3
+     - self-loop
+   * - lock offset
+     - offset copies to coarse rotator stage (512 selects)
+     - 126.1
+     - 18.9
+     - 240.7 / 126.1 / 628.4
+   * - history compare
+     - compare control to change maps
+     - 117.0
+     - 55.2
+     - 287.1 / 117.0 / 404.1
+   * - history compare
+     - macro read data to change maps
+     - 152.0
+     - 226.0
+     - macros scheduled
+   * - counters
+     - counter to itself (saturating increment)
+     - 92.2
+     - 17.9
+     - self-loop
+
+The counter class is bound by its own increment loop, so no offset can raise
+it, and the counters are left on the nominal tree. In the three other classes
+the worst path leaves a small group whose other side has room, so those groups
+are scheduled (``flow/cts_groups.tcl``):
+
+* the 51 offset copies of the rotator 50 ps early, which moves the lock
+  offset's launch ahead of the 512 selects and takes the slack from the aligner
+  state that loads the copies,
+* the 11 compare-control registers of the history (compare row, compare valid,
+  and the primed and priming flags) 40 ps early, until the class is bound by
+  the macro read path,
+* the 32 BIP-8 word parity registers 30 ps late, which gives the mask and
+  reduction more time and takes it from the accumulator side. A late group is
+  capped by the insertion limit: the word parity registers sit at about 300 ps,
+  and the clock tree stage stops a late cluster at 342 ps on global routes.
+
+On the routed layout of run route-05 the three classes' worst SS setup went
+from 135.3, 126.1 and 117.0 ps to 152.6, 158.3 and 128.1 ps, and the FF hold of
+every class stayed at 16.8 ps or more. The hold repair that the offsets need is
+small, and the hold-buffer share fell from 8.48% to 8.15%, because the early
+offset copies and compare registers give hold to the paths into them. The
+counter class kept 95.3 ps. Run records: ``runs/route-05.rst``.
 
 Hold buffers must stay under 10% of the standard-cell area. LVT is the base
 threshold, and SLVT is allowed on at most 25% of the cells. The macro timing
@@ -890,7 +965,7 @@ Targets and where they are checked
    * - port budgets, port registers within 30 ps of the mean
      - sign-off timing
    * - insertion at most 350 ps at SS, every sink
-     - a project script on the clock tree database
+     - a project script on the routed design with extracted parasitics
    * - unscheduled skew at most 80 ps, offsets within 120 ps
      - the same script and the offset table
    * - hold buffers under 10% of standard-cell area, SLVT at most 25% of cells

@@ -24,3 +24,4 @@ grid-01,2026-12-20 7453e34,final,89.7,0.0,10.2,219,0,9206.3,64189,trial on a scr
 route-04,2026-12-20 b9e949d,final,89.7,0.0,10.2,219,0,9206.3,64189,grid with M6 and M7 landing straps (trial grid-01 taken in); insertion 310.5 skew 29.5 port spread +16.1 macro offsets -61.0 to -72.0 on the final SPEF; hold buffers 8.48%; SLVT 3.92%
 signoff-03,2026-12-20 3923e6f,signoff,97.7,0.0,7.2,,0,9206.3,64189,full sign-off of route-04 with --record: 27 checks pass; drc failed only on two stale pending rows (no marker in the judged rules); hold is shift mode at FF
 signoff-04,2026-12-20 ecf7a60,signoff,97.7,0.0,7.2,,0,9206.3,64189,full sign-off of route-04 with the current pending list: SIGNOFF PASS (29 checks, 5 not applicable)
+route-05,2026-12-20 ef4b343,final,89.2,0.0,11.4,162,0,9188.6,63464,three register groups scheduled (offset copies -49.6 ps; compare control -39.8 ps; BIP-8 word parity +31.0 ps) besides the macros (-64.4 to -76.6 ps); feedback classes at SS 152.6 (BIP-8) 158.3 (lock) 128.1 (history) 95.3 (counters); insertion 330.9 skew 40.2 port spread 23.0; hold buffers 8.15%; SLVT 4.02%
