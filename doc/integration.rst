@@ -40,6 +40,47 @@ block's port registers see ``clk_core`` within 30 ps of the block's mean
 arrival, which the block meets on its own tree. No port runs on a divided or
 generated clock.
 
+Clock arrival at the ports
+--------------------------
+
+The port budgets count from the mean clock arrival at the block's registers, so
+the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
+figures below. Arrival is the insertion delay from the pin to the register's
+clock pin, midway between the early and late arrival with the 5% derate. The
+figures come from the routed layout of run route-05 with its extracted
+parasitics (``make port-report``), one corner per session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mean arrival (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, every register
+     - 273.7
+     - 209.4
+     - 174.5
+   * - ``clk_core``, the 2,239 port registers
+     - 276.1
+     - 211.0
+     - 175.7
+   * - ``clk_core`` port registers, earliest to latest
+     - 263.9 to 296.9
+     - 201.9 to 225.4
+     - 168.1 to 186.6
+   * - ``pclk``, the 87 APB port registers
+     - 229.2
+     - 171.9
+     - 140.0
+
+In shift mode ``scan_clk`` reaches the registers through the same tree after
+the clock muxes, at a mean of 430.1 ps (SS) and 258.2 ps (FF) over the 7,638
+registers that the timer reaches. It does not time registers behind a clock
+gate whose test enable is held at 1, so those are left out of these two
+figures. Sign-off times them.
+
 Resets
 ======
 
@@ -122,10 +163,94 @@ only within the height of the band between the two macro banks (about 93 um in
 the middle of the 261 um edges), so the neighbors' buses should arrive there.
 The payload budget is the largest because the ODU switch is across the die.
 
+Pin positions by bus are listed in ``doc/pins.rst``, generated from the routed
+layout. In short, ``rx_data`` and ``pl_data`` lie on M4 between y = 97 and 172 um
+on the west and east edges, the through-bus on M6 between y = 101 and 168 um,
+``clk_core`` at y = 134.4 um on the west edge, and the APB, reset, clock and
+scan pins on M7 along the south edge between x = 4 and 157 um. The LEF view
+holds every pin's exact shape.
+
+Hold margin at the ports
+------------------------
+
+The table gives the worst hold slack of each port group with the minimum
+external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
+an input it is how much earlier than the budget's minimum the neighbor's data
+may change. For an output it is the hold requirement that the neighbor's
+register may have beyond a minimum delay of 0. The figures come from run
+route-05 (``make port-report``). In shift mode every port is timed on
+``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
+behind clock gates, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port group (ps)
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - ``rx_data``, ``rx_valid``
+     - 67.3
+     - 18.9
+     - 66.8
+     - 14.7
+   * - ``thru_in``
+     - 75.8
+     - 23.9
+     - 58.9
+     - 10.0
+   * - APB inputs
+     - 53.2
+     - 12.3
+     - 78.3
+     - 42.2
+   * - ``scan_in``
+     - 53.3
+     - 21.8
+     - 36.4
+     - 7.9
+   * - ``pl_*``
+     - 120.0
+     - 51.6
+     - 117.7
+     - 54.7
+   * - ``thru_out``
+     - 154.0
+     - 82.2
+     - 151.8
+     - 85.2
+   * - ``bwd_*``
+     - 128.3
+     - 55.7
+     - 126.1
+     - 58.7
+   * - APB outputs and ``irq``
+     - 139.8
+     - 70.3
+     - 123.1
+     - 52.3
+   * - ``scan_out``
+     - 128.3
+     - 64.3
+     - 126.0
+     - 67.3
+
+Power
+-----
+
 The block routes signals on M1 to M7. M8 and M9 carry power only, and the M9
-straps are the block's supply pins. Static IR drop inside the block is held to
-3% per rail, measured from those pins with 4 mW in each macro. The chip's own
-grid drop adds to this and has to be budgeted at the top.
+straps are the block's supply pins: eight ``VDD`` and eight ``VSS`` straps, each
+1.6 um wide, running the full height of the core (264.6 um) at a pitch of
+21.6 um, with ``VDD`` and ``VSS`` 3.6 um apart (positions in ``doc/pins.rst``).
+The chip's M9 or bump grid should land on every strap.
+
+The block's share of the IR limit is 3% of the supply per rail, measured from
+those straps as ideal sources with 4 mW in each macro and the workload's
+activity. Sign-off measured 1.55% on ``VDD`` and 1.74% on ``VSS`` on run route-04
+(run signoff-03). Because the drops of the levels add, the chip's own grid
+drop up to the straps must fit in the chip's total budget less these 3%.
 
 Hand-off views
 ==============
@@ -161,8 +286,62 @@ The block has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``: fifteen on the
 ``clk_core`` tree and one on the ``pclk`` tree. Shift runs at 100 MHz on
 ``scan_clk`` with ``scan_mode = 1`` and ``scan_en = 1``. ``scan_mode`` is static
 and also holds both internal resets inactive. The scan flops have only an
-inverting output, so a chain of odd length inverts its data. The chain order and
-lengths come with the stitched netlist. The SRAM macros are not on the chains.
+inverting output, so a chain of odd length inverts its data. The SRAM macros
+are not on the chains. The chain order comes with the stitched netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Chain
+     - Flops
+     - Data at ``scan_out``
+   * - 0 to 7, 9 to 13
+     - 803 each
+     - inverted
+   * - 8 and 14
+     - 804 each
+     - as shifted in
+   * - 15 (APB domain)
+     - 95
+     - inverted
+
+Chain lengths are those of run route-04, measured by the scan shift
+simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
+a pattern through every chain. They follow the stitching by location and move
+by a flop or two between layouts.
+
+A test runs in this order:
+
+1. Set ``scan_mode = 1`` and keep it there for the whole test. Both clock muxes
+   select ``scan_clk``, and both internal resets are held inactive, so the
+   reset pins may be left as they are.
+2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
+   cycles, with ``scan_in`` driven and ``scan_out`` sampled within the 4 ns
+   budgets on ``scan_clk``.
+3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
+4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert
+   both resets, because the flops and the macros hold test data.
+
+Only shift is a timed mode of the block. Capture uses the functional paths on
+``scan_clk`` at 100 MHz. Its setup is covered by the functional closure at
+888.9 ps, but hold on the capture paths between the two clock domains, which
+share ``scan_clk`` in test, was not timed, so ATPG should mask the
+synchronizers' first stages.
+
+Reset sequence
+==============
+
+At power-up both resets are asserted with both clocks running, and released in
+either order. Each reset must span at least one rising edge of its clock. The
+core registers are cleared at the third ``clk_core`` edge after ``core_rst_n``
+goes low, and the first ``rx_`` word is accepted in the second cycle after the
+release (see the specification, section Resets). After a core reset the APB
+port answers with ``apb_pslverr`` until ``core_ready`` has crossed into the
+``pclk`` domain, a few ``pclk`` cycles, and then completes accesses normally.
+Software should configure the block (interrupt enables, DM control) after that
+and then wait for ``pl_lock``. The history compares start one whole multiframe
+after lock, so no change bit can come from the stale or random macro contents.
 
 Backward report
 ===============
