@@ -306,10 +306,11 @@ are not on the chains. The chain order comes with the stitched netlist.
      - 95
      - inverted
 
-Chain lengths are those of run route-04, measured by the scan shift
-simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
-a pattern through every chain. They follow the stitching by location and move
-by a flop or two between layouts.
+Chain lengths are those of run route-05 (the same as route-04), measured by
+the scan shift simulation of the routed netlist (``scripts/scan_shift_sim.py``),
+which pushes a pattern through every chain in 868 ``scan_clk`` cycles. They
+follow the stitching by location and can move by a flop or two between
+layouts.
 
 A test runs in this order:
 
