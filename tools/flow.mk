@@ -78,6 +78,9 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/final.stamp $(LAYOUT_DIR)/eco.done
 # corner's delays. Their SDC leaves out set_driving_cell, which would count the
 # clock port's driver into every arc of the model. The flow's abstract step
 # ends in a pipe, so each view is checked by its file.
+# The platform has one set of extraction rules (rcx_patterns.rules, a single
+# process corner), and laypnr extracts once in the final report. Each corner's
+# SPEF is therefore that one extraction under the corner's name.
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = slow typical fast
 
@@ -96,7 +99,9 @@ $(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/final.done
 	cp $(LAYOUT_RESULTS)/dfr_top.lef $(VIEWS_DIR)/
 	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/dfr_top.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/dfr_top.v
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/dfr_top.spef
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/dfr_top_$$corner.spef || exit 1; \
+	done
 	cp $(FLOW_SDC) $(VIEWS_DIR)/dfr_top_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/dfr_top_shift.sdc
 	touch $@
