@@ -132,6 +132,42 @@ port-report: $(LAYOUT_DIR)/final.done
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	cat $(CHECKS_DIR)/ports/*.txt
 
+# Hand-off views against the routed DEF, the block's own timing at each corner
+# and a fresh reading of each mode's SDC
+VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
+flow_value = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base LAYOUT_AFTER_PLACE=1 print-$(1) | sed -n 's/^$(1): //p')
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FINAL_DEF) \
+  --timing-sdc $(LAYOUT_DIR)/results/asap7/dfr/base/7_views.sdc --threads 4
+VIEW_SLOW = --corner slow "$(call flow_value,SLOW_LIB_FILES)"
+VIEW_CORNER_LIBS = $(VIEW_SLOW) --corner typical "$(call flow_value,TYPICAL_LIB_FILES)" \
+  --corner fast "$(call flow_value,FAST_LIB_FILES)"
+
+.PHONY: check-views check-views-bad
+
+check-views: $(LAYOUT_DIR)/views.done
+	$(VIEW_CHECK) $(VIEW_CORNER_LIBS) --views $(LAYOUT_DIR)/views --work $(VIEW_CHECK_DIR) \
+	  --report $(VIEW_CHECK_DIR)/report.txt
+
+# The same check on copies with one fault each: a moved pin in the LEF, a
+# changed setup arc in the slow Liberty, a misspelled port in the func SDC.
+# Each must fail on its fault. The Liberty case reuses the port timing of the
+# last check-views run.
+check-views-bad: $(LAYOUT_DIR)/views.done
+	test -s $(VIEW_CHECK_DIR)/timing_slow.txt
+	$(PYTHON) scripts/break_views.py --views $(LAYOUT_DIR)/views --out $(VIEW_CHECK_DIR)/bad
+	for fault in lef liberty sdc; do \
+	  if $(VIEW_CHECK) $(VIEW_SLOW) --views $(VIEW_CHECK_DIR)/bad/$$fault --only $$fault \
+	    --reuse-timing $(VIEW_CHECK_DIR) --work $(VIEW_CHECK_DIR)/bad/work_$$fault \
+	    --report $(VIEW_CHECK_DIR)/bad/$$fault.txt; then \
+	    echo "check-views passed the broken $$fault view"; exit 1; \
+	  fi; \
+	done
+	grep -q "pin irq shapes differ" $(VIEW_CHECK_DIR)/bad/lef.txt
+	grep -q "^  setup rx_valid clk_core" $(VIEW_CHECK_DIR)/bad/liberty.txt
+	grep -q "irq_n" $(VIEW_CHECK_DIR)/bad/sdc.txt
+	@echo "check-views failed on each broken view"
+
 # Every stage from the netlist to GDS and the views, then the full sign-off
 signoff: views own-checks
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr
