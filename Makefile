@@ -137,8 +137,9 @@ port-report: $(LAYOUT_DIR)/final.done
 VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
 flow_value = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base LAYOUT_AFTER_PLACE=1 print-$(1) | sed -n 's/^$(1): //p')
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FINAL_DEF) \
-  --timing-sdc $(LAYOUT_DIR)/results/asap7/dfr/base/7_views.sdc --threads 4
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
+  --final-gds $(LAYOUT_DIR)/final/dfr_top.gds --timing-sdc $(LAYOUT_DIR)/results/asap7/dfr/base/7_views.sdc \
+  --accepted signoff/views.accepted --threads 4
 VIEW_SLOW = --corner slow "$(call flow_value,SLOW_LIB_FILES)"
 VIEW_CORNER_LIBS = $(VIEW_SLOW) --corner typical "$(call flow_value,TYPICAL_LIB_FILES)" \
   --corner fast "$(call flow_value,FAST_LIB_FILES)"

@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import filecmp
 import glob
 import math
 import os
@@ -349,6 +350,25 @@ def check_lef(lef_path, def_path):
     return summary, faults
 
 
+# Copies
+
+def check_copies(views, corners, final_gds, final_netlist):
+    faults = []
+    for name, final in ((DESIGN + ".gds", final_gds), (DESIGN + ".v", final_netlist)):
+        if not filecmp.cmp(os.path.join(views, name), final, shallow=False):
+            faults.append("%s differs from %s" % (name, final))
+    spefs = [os.path.join(views, "%s_%s.spef" % (DESIGN, corner)) for corner, _ in corners]
+    for spef in spefs:
+        with open(spef) as handle:
+            header = handle.read(4096)
+        if not re.search(r'^\*DESIGN "?%s"?\s*$' % DESIGN, header, re.M):
+            faults.append("%s has no *DESIGN %s header" % (spef, DESIGN))
+        if not filecmp.cmp(spefs[0], spef, shallow=False):
+            faults.append("%s is not the extraction in %s" % (spef, spefs[0]))
+    summary = "GDS and netlist equal the final layout's, %d SPEF files hold one extraction" % len(spefs)
+    return summary, faults
+
+
 # Sessions
 
 def run_session(script, environment, log_path):
@@ -399,16 +419,40 @@ def read_port_timing(path):
     return arcs, loads, unmodelled
 
 
-def check_liberty(liberty_path, timing_path, tolerance):
+def read_accepted(path):
+    """{(kind, port, clock): reason} for view arcs that the layout's constraints remove."""
+    accepted = {}
+    if path is None:
+        return accepted
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            words = line.split(None, 3)
+            if len(words) < 4 or words[0] not in ("setup", "hold"):
+                raise ViewError("%s:%d: a row is KIND PORT CLOCK REASON" % (path, number))
+            accepted[tuple(words[:3])] = words[3].strip()
+    return accepted
+
+
+def check_liberty(liberty_path, timing_path, tolerance, accepted=None):
     view, capacitance, others = liberty_arcs(liberty_path)
     reference, loads, unmodelled = read_port_timing(timing_path)
+    accepted = accepted or {}
     faults = ["%s is timed but has no arc in the view" % item for item in unmodelled]
     worst = {}
     counts = defaultdict(int)
     for key in sorted(set(reference) - set(view)):
         faults.append("no %s arc in the view for %s" % (key[0], " ".join(key[1:])))
+    used = set()
     for key in sorted(set(view) - set(reference)):
+        if key[:3] in accepted:
+            used.add(key[:3])
+            counts["accepted"] += 1
+            continue
         faults.append("the view's %s arc %s has no path in the layout" % (key[0], " ".join(key[1:])))
+    for row in sorted(set(accepted) - used):
+        faults.append("the accepted %s arc %s %s no longer occurs" % row)
     for key in sorted(set(view) & set(reference)):
         kind, port = key[0], key[1]
         point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
@@ -466,20 +510,23 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--timing-sdc", required=True, help="SDC that the Liberty views were written from")
+    parser.add_argument("--final-gds", required=True)
+    parser.add_argument("--final-netlist", required=True)
     parser.add_argument("--corner", nargs=2, action="append", default=[], metavar=("NAME", "LIBERTY"),
                         help="corner name and its cell Liberty files, separated by spaces")
     parser.add_argument("--work", required=True, help="folder for sessions and their logs")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--only", default="lef,liberty,sdc", help="comma-separated parts to check")
+    parser.add_argument("--only", default="copies,lef,liberty,sdc", help="comma-separated parts to check")
     parser.add_argument("--reuse-timing", help="folder with port timing of an earlier run")
+    parser.add_argument("--accepted", help="view arcs that the layout's constraints remove, with reasons")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS)
     args = parser.parse_args()
 
     parts = set(args.only.split(","))
-    if not parts or parts - {"lef", "liberty", "sdc"}:
-        parser.error("--only takes lef, liberty and sdc")
-    if ("liberty" in parts or "sdc" in parts) and not args.corner:
+    if not parts or parts - {"copies", "lef", "liberty", "sdc"}:
+        parser.error("--only takes copies, lef, liberty and sdc")
+    if parts & {"copies", "liberty", "sdc"} and not args.corner:
         parser.error("give at least one --corner")
     os.makedirs(args.work, exist_ok=True)
     script_dir = os.path.dirname(os.path.abspath(__file__))
@@ -520,6 +567,12 @@ def main():
             jobs[("sdc", mode)] = pool.submit(sdc_session, script_dir, mode, corners[0][1], netlist,
                                               os.path.join(views, "%s_%s.sdc" % (DESIGN, mode)), args.work)
 
+    if "copies" in parts:
+        try:
+            record("copies", *check_copies(views, corners, args.final_gds, args.final_netlist))
+        except OSError as error:
+            broken("copies", error)
+
     if "lef" in parts:
         try:
             record("lef", *check_lef(os.path.join(views, DESIGN + ".lef"), args.def_path))
@@ -535,9 +588,11 @@ def main():
                 else:
                     timing_path = jobs[("timing", name)].result()
                 worst, counts, others, faults = check_liberty(
-                    os.path.join(views, "%s_%s.lib" % (DESIGN, name)), timing_path, args.tolerance)
+                    os.path.join(views, "%s_%s.lib" % (DESIGN, name)), timing_path, args.tolerance,
+                    read_accepted(args.accepted))
                 summary = ", ".join("%d %s" % (counts[kind], kind) for kind in KINDS)
-                record(title, summary + " arcs within %.1f ps" % args.tolerance, faults)
+                record(title, summary + " arcs within %.1f ps, %d accepted without a path"
+                       % (args.tolerance, counts["accepted"]), faults)
                 for kind in KINDS:
                     if kind in worst:
                         difference, key, value, layout = worst[kind]
@@ -561,6 +616,9 @@ def main():
     verdict = "VIEWS FAIL: " + ", ".join(failed) if failed else "VIEWS PASS"
     header = ["views %s against %s" % (os.path.abspath(views), os.path.abspath(args.def_path)),
               "tolerance on Liberty arcs %.1f ps, at zero slew and each output's own load" % args.tolerance]
+    if "liberty" in parts:
+        for row, reason in sorted(read_accepted(args.accepted).items()):
+            header.append("accepted %s: %s" % (" ".join(row), reason))
     with open(args.report, "w") as report:
         report.write("\n".join(header + lines + [verdict]) + "\n")
     print("\n".join(lines + [verdict]))

@@ -198,3 +198,40 @@ def test_free_endpoint_fails():
 def test_cut_classification_is_an_error():
     with pytest.raises(check_views.ViewError):
         check_views.check_sdc(SDC_LOG.format(warning="").replace("== end classification\n", ""), "sdc.log")
+
+
+def test_stale_copy_fails(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    for name in ("dfr_top.gds", "dfr_top.v"):
+        (views / name).write_text("same\n")
+        (tmp_path / name).write_text("same\n")
+    for corner in ("slow", "fast"):
+        (views / ("dfr_top_%s.spef" % corner)).write_text('*SPEF "IEEE 1481-1998"\n*DESIGN "dfr_top"\n')
+    corners = [("slow", []), ("fast", [])]
+    arguments = (str(views), corners, str(tmp_path / "dfr_top.gds"), str(tmp_path / "dfr_top.v"))
+    assert check_views.check_copies(*arguments)[1] == []
+    (tmp_path / "dfr_top.v").write_text("routed again\n")
+    (views / "dfr_top_fast.spef").write_text('*SPEF "IEEE 1481-1998"\n*DESIGN "dfr_top"\n*T_UNIT 1 PS\n')
+    faults = check_views.check_copies(*arguments)[1]
+    assert len(faults) == 2 and faults[0].startswith("dfr_top.v differs")
+
+
+def test_accepted_arc_without_path(tmp_path):
+    timing = TIMING_TEXT.replace("setup rx_valid clk_core fall 22.50\n", "")
+    accepted = tmp_path / "views.accepted"
+    accepted.write_text("# header\nsetup rx_valid clk_core the SDC removes it\n")
+    rows = check_views.read_accepted(str(accepted))
+    _, counts, _, faults = check_views.check_liberty(
+        write(tmp_path, "a.lib", LIBERTY_TEXT), write(tmp_path, "t.txt", timing), 5.0, rows)
+    assert faults == [] and counts["accepted"] == 1
+    _, _, _, faults = check_views.check_liberty(
+        write(tmp_path, "a.lib", LIBERTY_TEXT), write(tmp_path, "t.txt", TIMING_TEXT), 5.0, rows)
+    assert faults == ["the accepted setup arc rx_valid clk_core no longer occurs"]
+
+
+def test_accepted_row_without_reason_is_an_error(tmp_path):
+    accepted = tmp_path / "views.accepted"
+    accepted.write_text("hold scan_in[15] pclk\n")
+    with pytest.raises(check_views.ViewError):
+        check_views.read_accepted(str(accepted))
