@@ -157,8 +157,8 @@ Port budgets and pins
      -
 
 Budgets are the external delays that the neighbor may use, counted from the
-mean clock arrival at our registers. Minimum delays are 0. The timing views
-assume ``BUFx4_ASAP7_75t_L`` drivers and 5 fF loads. The west and east pins lie
+mean clock arrival at our registers. Minimum delays are 0. The budgets assume
+``BUFx4_ASAP7_75t_L`` drivers and 5 fF loads. The west and east pins lie
 only within the height of the band between the two macro banks (about 93 um in
 the middle of the 261 um edges), so the neighbors' buses should arrive there.
 The payload budget is the largest because the ODU switch is across the die.
@@ -267,17 +267,44 @@ Hand-off views
      - abstract with the outline, pins and M1 to M7 blockages, supply pins on
        M9
    * - Liberty
-     - one timing model per corner: SS (0.63 V, 100 C) for setup and FF for
-       hold
+     - one timing model per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
    * - netlist
      - the routed Verilog netlist with scan chains stitched
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics extracted from the routed block, one file per corner
    * - SDC
      - one per mode, ``func`` and ``shift``, with the port budgets above
 
 The Makefile builds all of these from a clean checkout. The macro models are
 typical-only, so the macro arcs in the Liberty views are estimates.
+
+Each Liberty model is written from the functional constraints in a session
+that loads only its own corner. The input drivers are left out, so the arcs
+are indexed by the slews that the top's own drivers give. The setup and hold
+arcs include the block's 5% derates but no clock uncertainty. The
+clock-to-output arcs carry no derate, because the top derates them as it does
+any cell's, and each comes twice: the late delay, and the early delay in the
+group with an ``sdf_cond``. An output's table starts at the capacitance of the
+block's own wire, which the model also gives as the pin capacitance, so the
+top reads it at that value plus its own load.
+
+The model keeps one arc that the block's constraints remove. ``scan_in[15]``
+is timed on ``clk_core`` but feeds the APB chain on ``pclk``, and the functional
+SDC drops hold between the two clocks. The model still has a hold arc from
+``scan_in[15]`` against ``pclk`` (about 150 ps at SS). The port carries nothing
+in functional mode, so the top can drop that check too.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+extraction under each corner's name. The SDC files source the sign-off
+helper ``sdc.tcl`` for ``at_mean_arrival``, which anchors the budgets at the
+mean clock arrival of the block's registers. The top needs that file to read
+them as they stand.
+
+``make check-views`` compares the views with the routed layout. It matches the
+LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
+and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
+last result is in the run record views-01.
 
 Scan
 ====

@@ -75,7 +75,9 @@ placement with its floorplan and scan check, equivalence of the placed netlist
 with the RTL, and the early sign-off check of the constraints.
 
 Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`,
-`views` (GDS, LEF, Liberty, netlist, SPEF and SDC), and `make signoff`, which
+`views` (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, an SDC per mode),
+`check-views` (each view against the routed layout and its own timing, with
+`check-views-bad` showing it fail on broken copies), and `make signoff`, which
 rebuilds every stage from a clean checkout and runs the full sign-off.
 
 `make counters` (Verilator) and `make counters-sim` (the simulator), both part of `make ci`, run the counter testbench `tb/counter_tb.sv`, which checks saturation and the snapshot rule at exact cycles, and `make counters-selftest` shows it failing on four faulty copies of the counters.
@@ -95,7 +97,7 @@ each one runs are listed in `tools/README.rst`.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout settings and hook scripts by stage |
-| `scripts/` | floorplan, clock, cell-share and scan-shift checks, pictures |
+| `scripts/` | floorplan, clock, cell-share, scan-shift and view checks, pictures |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, integration notes, design review, offset table |
 | `runs/` | run table and records |
