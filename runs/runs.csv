@@ -23,5 +23,6 @@ signoff-02,2026-12-20 7453e34,signoff,93.7,0.0,4.7,,209,9238.2,64088,full sign-o
 grid-01,2026-12-20 7453e34,final,89.7,0.0,10.2,219,0,9206.3,64189,trial on a scratch grid script with M6 and M7 straps between M5 and M8: sign-off drc grid routing and ir pass; drop VDD 1.55% VSS 1.74%; hold buffers 8.48%; not taken into the grid script
 route-04,2026-12-20 b9e949d,final,89.7,0.0,10.2,219,0,9206.3,64189,grid with M6 and M7 landing straps (trial grid-01 taken in); insertion 310.5 skew 29.5 port spread +16.1 macro offsets -61.0 to -72.0 on the final SPEF; hold buffers 8.48%; SLVT 3.92%
 signoff-03,2026-12-20 3923e6f,signoff,97.7,0.0,7.2,,0,9206.3,64189,full sign-off of route-04 with --record: 27 checks pass; drc failed only on two stale pending rows (no marker in the judged rules); hold is shift mode at FF
-signoff-04,2026-12-20 ecf7a60,signoff,97.7,0.0,7.2,,0,9206.3,64189,full sign-off of route-04 with the current pending list: SIGNOFF PASS (29 checks, 5 not applicable)
+signoff-04,2026-12-20 ecf7a60,signoff,97.7,0.0,7.2,,0,9206.3,64189,full sign-off of route-04 with the current pending list: SIGNOFF PASS (29 checks; 5 not applicable)
+views-01,2026-12-20 1fdd649,views,,,,,,,,hand-off views of route-04 at SS TT FF with one extraction under each corner's SPEF name; LEF 2341 pins exact; Liberty arcs within 3.6 ps of OpenSTA at SS (2.7 TT and 2.3 FF); hold arc of scan_in[15] on pclk accepted; both mode SDCs read clean; check-views-bad fails on each broken copy
 route-05,2026-12-20 ef4b343,final,89.2,0.0,11.4,162,0,9188.6,63464,three register groups scheduled (offset copies -49.6 ps; compare control -39.8 ps; BIP-8 word parity +31.0 ps) besides the macros (-64.4 to -76.6 ps); feedback classes at SS 152.6 (BIP-8) 158.3 (lock) 128.1 (history) 95.3 (counters); insertion 330.9 skew 40.2 port spread 23.0; hold buffers 8.15%; SLVT 4.02%
