@@ -5,7 +5,6 @@ import argparse
 import concurrent.futures
 import filecmp
 import glob
-import math
 import os
 import re
 import subprocess
@@ -166,7 +165,7 @@ def interpolate(index, values, x):
 
 
 def liberty_arcs(path):
-    """{(kind, port, clock, edge): value in ps} at zero slew and the port's own load."""
+    """Tables of the setup, hold and clock-to-output arcs, pin capacitances, and counts of other arcs."""
     with open(path) as handle:
         library = parse_liberty(handle.read())
     if library.attributes.get("time_unit", "").strip('"') != "1ps":
