@@ -296,10 +296,11 @@ SDC drops hold between the two clocks. The model still has a hold arc from
 in functional mode, so the top can drop that check too.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
-extraction under each corner's name. The SDC files source the sign-off
-helper ``sdc.tcl`` for ``at_mean_arrival``, which anchors the budgets at the
-mean clock arrival of the block's registers. The top needs that file to read
-them as they stand.
+extraction under each corner's name. The project's mode SDCs anchor the port
+budgets at the mean clock arrival of the block's registers through a helper of
+the sign-off tool. The hand-off SDCs are written out from the final layout
+(``scripts/write_view_sdc.tcl``) with that register named as the reference pin
+of every port delay, so they stand alone.
 
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
