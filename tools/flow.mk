@@ -102,8 +102,12 @@ $(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/final.done
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/dfr_top_$$corner.spef || exit 1; \
 	done
-	cp $(FLOW_SDC) $(VIEWS_DIR)/dfr_top_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/dfr_top_shift.sdc
+	for mode in func shift; do \
+	  LAYOUT_DEF=$(abspath $(LAYOUT_DIR))/final/dfr_top.def LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef \
+	    LAYOUT_SDC=$(abspath constraints)/$$mode.sdc VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/dfr_top_$$mode.sdc \
+	    openroad -no_splash -exit scripts/write_view_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	  test -s $(VIEWS_DIR)/dfr_top_$$mode.sdc || exit 1; \
+	done
 	touch $@
 
 # Global route of the placement, for its congestion (the log holds the table by layer)
