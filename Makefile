@@ -170,8 +170,10 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	@echo "check-views failed on each broken view"
 
 # Every stage from the netlist to GDS and the views, then the full sign-off
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: views own-checks
-	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr
+	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
 
 # Unit testbenches, each built and run on its own
 UNIT_DIR ?= $(BUILD_DIR)/unit
