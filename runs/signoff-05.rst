@@ -26,7 +26,7 @@ hold, func, FF (ps)                    ..              +11.4
 hold, worst (ps)                       +7.2 (shift)    +6.1 (shift, FF)
 IR drop VDD / VSS                      1.55% / 1.74%   1.52% / 1.72%
 power at the workload (mW)             150.7           150.6
-cells (size check)                     47,929          47,909
+synthesized cells                      47,929          47,929
 die area (goal 43,400 um2)             43,376          43,376
 coverage, lines / branches             99.5% / 97.1%   99.5% / 97.1%
 mutants, all / control                 28/30, 19/20    28/30, 19/20
