@@ -12,56 +12,66 @@ is built flat in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C).
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: signed off.** The full sign-off run signoff-04 (commit ecf7a60, the
-layout of run route-04) ended in SIGNOFF PASS with 29 checks passed, and the
-project's own checks pass on the same layout. The figures below come from the
-runs named in each row. `runs/runs.csv` gives each run's commit (route-04 at
-b9e949d, signoff-03 at 3923e6f, signoff-04 at ecf7a60), and `runs/` holds their
-records. The RTL is frozen at commit dd9f076 (doc/integration.rst).
+**Status: signed off.** The full sign-off run signoff-05, `make signoff` from a
+clean checkout of commit 418f4cf (the layout of run route-05), ended in
+SIGNOFF PASS with 29 checks passed, and the project's own checks pass on the
+same layout. The figures below come from the runs named in each row, and
+`runs/` holds their records. The RTL is frozen at commit dd9f076
+(doc/integration.rst).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | bench `+test=workload` |
+| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | signoff-05, bench `+test=workload` |
 | Latency `rx_` to `pl_` | 6 cycles at most | 6, every word | bench, every run |
-| Cells (synthesis) | about 50,000 | 47,945 at `TCM_LEVELS` = 2 | synth-01-tcm2 |
+| Cells | about 50,000 planned, 75,000 at most | 47,929 at `TCM_LEVELS` = 2 | signoff-05 |
+| Die area (goal at RTL freeze) | 43,400 um2 at most | 43,376 um2 | signoff-05 |
 | Starting utilization, rows outside the halos | 48% | 47.9% | place-02 |
-| Setup at SS, functional and shift | no violation | +97.7 ps, +788.8 ps | signoff-03, signoff-04 |
-| Hold at SS and FF, both modes | no violation | +7.2 ps at worst (shift, FF) | signoff-03 |
-| Insertion delay at SS, every sink | 350 ps | 310.5 ps | route-04 |
-| Skew, unscheduled tree with port and through-bus registers | 80 ps | 29.5 ps | route-04 |
-| Port registers from the mean arrival | 30 ps | 16.1 ps | route-04 |
-| Macro clock offsets (scheduled groups) | within ±120 ps | −61.0 to −72.0 ps | route-04, doc/offsets.rst |
-| Hold buffers, share of standard-cell area | under 10% | 8.48% | route-04 |
-| SLVT share of cells | 25% | 3.92% | route-04 |
-| Static IR drop per rail, 4 mW per macro | 3% | 1.55% VDD, 1.74% VSS | signoff-03 |
-| Router violations, LVS | none | 0, LVS clean | signoff-03 |
-| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | signoff-03 |
-| Coverage, lines and branches | 90% | 99.5%, 97.1% | signoff-03 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-03 |
+| Setup at SS, functional and shift | no violation | +101.1 ps, +787.1 ps | signoff-05 |
+| Hold at SS, TT and FF, both modes | no violation | +6.1 ps at worst (shift, FF), +11.4 ps functional at FF | signoff-05 |
+| Insertion delay at SS, every sink | 350 ps | 330.9 ps | route-05 |
+| Skew, unscheduled tree with port and through-bus registers | 80 ps | 40.2 ps | route-05 |
+| Port registers from the mean arrival | 30 ps | 23.0 ps | route-05 |
+| Scheduled offsets, 7 groups with 110 sinks | within ±120 ps | −76.6 to +31.0 ps | route-05, doc/offsets.rst |
+| Hold buffers, share of standard-cell area | under 10% | 8.16% (9,227 buffers, 749.7 of 9,188.6 um2) | route-05 |
+| SLVT share of cells | 25% | 4.02% | route-05 |
+| Static IR drop per rail, 4 mW per macro | 3% | 1.52% VDD, 1.72% VSS | signoff-05 |
+| Router violations, LVS | none | 0, LVS clean | signoff-05 |
+| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | signoff-05 |
+| Coverage, lines and branches | 90% | 99.5%, 97.1% | signoff-05 |
+| Mutants, all and control logic | 85%, 70% | 28 of 30, 19 of 20 | signoff-05 |
 
-Die 161.298 x 268.920 um (43,376 um2), core 156.978 x 264.600 um (41,536 um2),
-from run place-02. Power at the workload's activity is 150.7 mW, most of it in
-the sixteen macros at 4 mW each (an estimate, because the macro views are
-typical only, as are all timing figures on macro paths).
+The die is 161.298 x 268.920 um and the core 156.978 x 264.600 um (run
+place-02). Power at the workload's activity is 150.6 mW, most of it in the
+sixteen macros at 4 mW each. That figure is an estimate, because the macro
+views are typical only, as are all timing figures on macro paths. Hold buffers
+are the repair's `hold*` buffers from the clock tree stage and the ECO and the
+ECO's `scan_clock_delay*` buffers, counted by instance in the final DEF against
+the area of every standard cell except fill, decap and taps
+(`scripts/cell_shares.py`).
+
+Useful skew is applied to the sixteen macro clock pins and to three register
+groups of the one-cycle feedback classes (the rotator's offset copies, the
+history compare control and the BIP-8 word parity). The specification's clock
+section gives the classes and the reasons, and `doc/offsets.rst` gives every
+scheduled group with its slack before and after.
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL of every unit at full
-size, the testbench (ten runs, passing on the RTL and on both netlists from
-random and all-ones starts), synthesis with the cell count and the choice of
-`TCM_LEVELS`, the floorplan, power grid, scan insertion and stitching with a
-scan shift simulation of all sixteen chains, placement, the clock tree with
-the scheduled macro clocks, routing on M1 to M7, the ECO stage for scan shift
-hold, GDS, the hand-off views, and full sign-off runs in both modes.
+size, the testbench (passing on the RTL and on both netlists from random and
+all-ones starts, and at `TCM_LEVELS` 0 and 1 on the RTL), the counter
+testbench, synthesis, the floorplan, power grid, scan insertion and stitching,
+placement, the clock tree with the scheduled groups, routing on M1 to M7, the
+ECO stage for scan shift hold, GDS, the hand-off views with their check, the
+integration notes and the full sign-off in both modes.
 
-Open: `signoff/pending` keeps one note of the project's own, that the locked
-size limit plans 100,000 cells where the requirements plan about 50,000. The
-offset table in doc/offsets.rst comes from the clock tree run cts-03 on global
-routes, not from the routed layout, whose offsets are in the table above.
-Figures on macro paths and macro power are estimates, because the macro views
-are typical only, and the DRC deck samples 92 of the die's 459 windows.
+Open: `signoff/pending` is empty. Three mutants survive within the bars (the
+byte rotator's fine offset reset, the scan_clk leg of the APB clock mux and
+apb_prdata outside an access). Figures on macro paths and macro power are
+estimates, because the macro views are typical only, and the DRC deck samples
+92 of the die's 459 windows. Capture in scan test is not a timed mode.
 
 Timing across the hierarchy is sign-off's own flat timing, because the block is
 one level.
@@ -77,8 +87,11 @@ with the RTL, and the early sign-off check of the constraints.
 Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`,
 `views` (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, an SDC per mode),
 `check-views` (each view against the routed layout and its own timing, with
-`check-views-bad` showing it fail on broken copies), and `make signoff`, which
-rebuilds every stage from a clean checkout and runs the full sign-off.
+`check-views-bad` showing it fail on broken copies), `tables` (the offset table
+and pin positions under `doc/`, and `port-report`, the port timing by mode and
+corner for the integration notes), and `make signoff`, which rebuilds every
+stage from a clean checkout, runs the own checks and the full sign-off
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 
 `make counters` (Verilator) and `make counters-sim` (the simulator), both part of `make ci`, run the counter testbench `tb/counter_tb.sv`, which checks saturation and the snapshot rule at exact cycles, and `make counters-selftest` shows it failing on four faulty copies of the counters.
 
@@ -99,6 +112,6 @@ each one runs are listed in `tools/README.rst`.
 | `flow/` | layout settings and hook scripts by stage |
 | `scripts/` | floorplan, clock, cell-share, scan-shift and view checks, pictures |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | specification, interface, integration notes, design review, offset table |
+| `doc/` | specification, interface, integration notes, design review, offset table, pin positions |
 | `runs/` | run table and records |
 | `tools/` | tool-specific make includes and scripts |
