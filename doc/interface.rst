@@ -59,7 +59,7 @@ TCM report ports are driven 0.
      -
      - south
      -
-     - 100 MHz, shift mode only
+     - 100 MHz, used only while ``scan_mode = 1``
    * - ``scan_mode``
      - in
      - 1
@@ -277,7 +277,7 @@ TCM report ports are driven 0.
      - pclk
      - south
      - out 4 ns
-     - read data
+     - read data, held until the next access completes
    * - ``apb_pready``
      - out
      - 1
@@ -320,11 +320,13 @@ Ingress and payload
 ``rx_data`` is sampled at the end of every cycle with ``rx_valid = 1``. There is
 no back-pressure, and any valid pattern is allowed. ``pl_valid`` in cycle t+6
 equals ``rx_valid`` in cycle t while the core is out of reset, and the aligned
-word that an rx word completes leaves in that cycle. ``pl_data`` is defined only
-while ``pl_lock = 1``.
+word that an rx word completes leaves in that cycle. ``pl_data`` is defined in
+every cycle, locked or not, in gaps and during the core reset, as the
+specification gives under Pipeline and latency.
 
 While the core is in reset, rx words are dropped, and ``pl_valid``, ``pl_sof``,
-``pl_lock``, ``pl_row`` and ``pl_mfas`` are 0. ``pl_data`` is not reset.
+``pl_lock``, ``pl_row`` and ``pl_mfas`` are 0. ``pl_data`` is not reset, and the
+stream keeps moving through it.
 
 Through-bus
 -----------
@@ -390,6 +392,11 @@ accepts a transfer that it first sees in its access phase (``apb_psel`` and
 few more to return to idle, about 10 ``pclk`` cycles an access in all. A
 testbench must accept any number of wait states.
 
+``apb_prdata`` changes only at the ``pclk`` edge that raises ``apb_pready``. It
+then takes the read data, or 0 for a write or an error, and holds it until the
+next access completes. The bridge's reset clears it to 0 two ``pclk`` edges
+after the first edge that samples ``presetn`` low.
+
 An unmapped address gives ``apb_pslverr = 1`` and ``apb_prdata = 0`` and has no
 effect. A write to a read-only register or field is ignored without an error,
 and a write-only register reads 0. A write changes only the bytes whose
@@ -401,6 +408,41 @@ whatever its strobes.
 synchronizer and registered. It follows a change of that level within 4
 ``pclk`` cycles, so after a W1C that clears the last enabled bit it may stay high
 for a few cycles after ``apb_pready``.
+
+Access timing in the core
+-------------------------
+
+The bridge raises its request at the ``pclk`` edge that first samples the access
+phase while it is idle. Call e1 the first rising ``clk_core`` edge after that
+``pclk`` edge. It takes the request into the synchronizer, and the core executes
+the access in cycle X, the cycle that ends with the fourth edge from e1. A read
+returns the register as it stands in cycle X. When the two clock edges fall
+within a few picoseconds of each other, the request may wait for the next edge,
+as with any synchronizer, so a testbench that times an access starts it away
+from that.
+
+.. list-table:: Effect of a write executed in cycle X
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Write
+     - Effect at the ports
+   * - ``INT_STATUS`` W1C, ``INT_ENABLE``, ``DM_CONTROL`` originate, ``HIST_ADDR``
+     - the register reads the new value from cycle X+1
+   * - ``CHANGE_MAPn`` W1C
+     - the bits read 0 from cycle X+2
+   * - ``CONTROL.rehunt``
+     - ``pl_lock`` is 0 from cycle X+4, which carries the loss-of-frame
+       ``bwd_strobe`` if the aligner was locked. The rx word of cycle X-2 is the
+       first that leaves with ``pl_lock = 0``, and the aligner does not search
+       its window.
+   * - ``HIST_ADDR`` capture
+     - the macro is read in cycle X+2, or in the first later cycle in which the
+       read-modify-write leaves it free, and ``HIST_DATA0`` to ``HIST_DATA3``
+       hold the word from the cycle after that read
+
+The acknowledge crosses two ``pclk`` edges after cycle X, so every effect in the
+table is in place before ``apb_pready`` rises.
 
 Register map
 ============
@@ -745,6 +787,11 @@ write until the capture. A capture ends within a few ``clk_core`` cycles of the
 core executing the write, which is far less than one APB access, so the next
 access normally finds ``busy = 0``.
 
+The read-modify-write of the overhead word that ``pl_`` carries in cycle P reads
+the four macros of its row in cycle P-1 and writes them in cycle P. A byte found
+changed sets its ``CHANGE_MAPn`` bit at the end of cycle P and the slice's
+change bit in ``INT_STATUS`` at the end of cycle P+1.
+
 Example. To read slice 2, row 0, MFAS 0x40, software writes ``0x840`` to
 ``HIST_ADDR`` (macro 8), polls ``HIST_STATUS`` until it reads 0, and reads
 ``HIST_DATA0`` to ``HIST_DATA3``. Bits [7:0] of ``HIST_DATA0`` are OA1 (``0xF6``),
@@ -767,7 +814,12 @@ same cycle or overlap in time, with what is seen.
      - The read-modify-write goes first and is never delayed. The APB read is
        issued in the next cycle in which that macro is free (up to two cycles
        later) and captures the word then. If the read-modify-write wrote that
-       same address, the capture returns the new word.
+       same address, the capture returns the new word. With the ``HIST_ADDR``
+       write executed in cycle X and the overhead word on ``pl_`` in cycle P,
+       the APB read is due in X+2, so X = P-3 meets the read-modify-write's
+       read and X = P-2 its write, and both are read in P+1. Every X from P-3
+       on returns the new word and every X up to P-4 the old one. The change maps, the change interrupt and the TTI counters are
+       those of the compare, whatever the read.
    * - A new ``HIST_ADDR`` write while a capture is pending
      - The new address replaces the pending one, and only one capture is made.
    * - A counter read and an increment of that counter
@@ -780,12 +832,16 @@ same cycle or overlap in time, with what is seen.
      - The snapshot reads ``0xFFFF_FFFF`` and the counter restarts from 0.
    * - A W1C and a set of the same bit in one cycle (``INT_STATUS``,
        ``CHANGE_MAPn``)
-     - The set wins and the bit stays 1.
+     - The set wins and the bit stays 1. With the W1C executed in cycle X and
+       the changed overhead word on ``pl_`` in cycle P, they meet at X = P-1
+       for ``CHANGE_MAPn`` and at X = P+1 for the change bit of
+       ``INT_STATUS``. A W1C that acts before the set leaves the bit 1, and
+       one that acts after it leaves 0.
    * - A configuration write in mid-frame
-     - It takes effect in the cycle in which the core executes it. Rehunt acts
-       at once. ``INT_ENABLE`` changes ``irq`` within 4 ``pclk`` cycles. A DM
-       start or an originate change acts at the next frame strobe. None of them
-       disturbs the frame in progress otherwise.
+     - It takes effect in the cycle in which the core executes it, as given
+       under Access timing in the core. ``INT_ENABLE`` changes ``irq`` within 4
+       ``pclk`` cycles. A DM start or an originate change acts at the next frame
+       strobe. None of them disturbs the frame in progress otherwise.
    * - A DM start while a measurement runs
      - At the next strobe the bit toggles again and the count restarts from 0.
    * - Any access while the core is in reset, or before ``core_ready`` has

@@ -240,8 +240,9 @@ and 1 to the three counters.
 
 Writing 1 to ``CONTROL.rehunt`` forces HUNT at once. If the aligner was in SYNC
 or OOF this is a loss of frame like any other (``LOF_EVENTS``, interrupt, strobe,
-clears). By the time the APB write completes, every word that leaves ``pl_`` has
-``pl_lock = 0`` until the next lock.
+clears). From the fourth cycle after the core executes the write, every word that
+leaves ``pl_`` has ``pl_lock = 0`` until the next lock, which is before the APB
+write completes. The interface document gives the cycles at the ports.
 
 Example. Say slice 0's FAS begins at byte 37 of word n-1. The window
 (n-1, n) has the FAS at stream bytes 37, 53, 69 and 85, so k = 37, and the
@@ -249,8 +250,8 @@ candidate word is bytes 37 to 63 of word n-1 and bytes 0 to 36 of word n. Its
 lane byte 6 (byte 43 of word n-1) is slice 0's MFAS, say 0x11. The aligned word
 completed by word n+956 must then carry the four FAS copies and MFAS 0x12.
 
-While ``pl_lock = 0``, ``pl_data`` carries the stream rotated by the current k,
-but its content is not specified and a testbench must not compare it.
+While ``pl_lock = 0``, ``pl_data`` still carries the stream rotated by k, as
+given under Pipeline and latency.
 
 Slice tracker
 =============
@@ -624,6 +625,36 @@ the east edge. Valid bits and every register with a reset are clocked every
 cycle. Only data registers are clock-gated, each by the valid of the word
 entering it, and every gate is forced on while its domain is in reset.
 
+pl_data in every cycle
+----------------------
+
+``pl_data`` is defined in every cycle, with or without lock, so a testbench can
+compare it throughout. The rotator works on r = (k - 1) mod 64 in two steps. The
+coarse stage moves the window by 8 x (r div 8) bytes, the fine stage moves the
+result by r mod 8 bytes one cycle later, and each stage keeps its own registered
+copy of its part of r.
+
+* Out of reset, a word with ``pl_valid = 1`` in cycle t is the aligned word of
+  the window of cycle t-4 (the rx word of cycle t-6 and the valid word before
+  it) for the k that the aligner held in cycle t-5. k changes only when HUNT
+  finds a FAS, so the new k applies to the rx words presented from the third
+  cycle after the word in which it was found. That word and the words of the
+  next two cycles still leave rotated by the old k, with ``pl_lock = 0``.
+* Out of reset, ``pl_data`` changes only in a cycle with ``pl_valid = 1`` and
+  holds the last word otherwise.
+* During a core reset every data stage loads from the one before it in every
+  cycle, and stage 1 takes ``rx_data`` whatever ``rx_valid``. Take c as the
+  cycle that ends with the edge at which the reset first acts (the third edge
+  that samples ``core_rst_n`` low). In cycles c+1 to c+3, ``pl_data`` carries
+  the words that were already in the tag, fine and coarse stages. The reset sets
+  both copies of r to those of k = 0 at that edge, but the word in cycle c+4 took
+  its coarse step a cycle earlier. It is therefore the window of cycle c rotated
+  as for the old k rounded up to a multiple of 8 (8 for an old k of 3, and 0 for
+  0). From cycle c+5 until the cycle after edge E+1 (see Resets), ``pl_data`` in
+  cycle t is the newer word of the window of cycle t-4, which is ``rx_data`` of
+  cycle t-6 whenever stage 1 took it. After that it holds until the first valid
+  word.
+
 Clocks, resets and modes
 ========================
 
@@ -634,7 +665,7 @@ Clocks
 monitors, the history and ``csr_core``. It is synchronous with the ingress,
 payload and through-bus neighbors. ``pclk`` (100 MHz) is asynchronous to it and
 runs only ``apb_bridge`` and the ``irq`` register. ``scan_clk`` (100 MHz) is used
-in shift mode only.
+only while ``scan_mode = 1``.
 
 Resets
 ------
@@ -732,6 +763,11 @@ The design has two modes, ``func`` and ``shift``. In shift mode ``scan_mode``
 and ``scan_en`` are 1, ``clock_mux`` gives ``scan_clk`` to both domains, the
 reset synchronizers hold their outputs inactive, and every clock gate is enabled
 through its SE pin.
+
+With ``scan_mode = 1`` and ``scan_en = 0`` (capture) the design works as in func
+mode, but both domains run on ``scan_clk`` and neither reset can act. An APB
+access driven on ``scan_clk`` therefore completes while ``pclk`` and
+``clk_core`` stand still.
 
 Scan
 ====
