@@ -9,6 +9,7 @@ from model.otuc4 import (
 
 HUNT, PRESYNC, SYNC, OOF = 0, 1, 2, 3
 LATENCY = 6
+ROTATOR_DELAY = 3
 COUNTER_LIMIT = 0xFFFF_FFFF
 DELAY_LIMIT = 0xFFFF
 ID_VALUE = 0x0DF4_0000 | 0x01
@@ -401,6 +402,8 @@ class Deframer:
         self.tcm_levels = tcm_levels
         self.state = HUNT
         self.offset = 0
+        self.rotator_offset = 0
+        self.offset_changes = []
         self.older = None
         self.position = 0
         self.noted_mfas = 0
@@ -445,6 +448,10 @@ class Deframer:
     def receive(self, newer, cycle=0):
         older = self.older
         self.older = newer
+
+        # the rotator takes a new k for the rx words from three cycles after the word that found it
+        while self.offset_changes and self.offset_changes[0][0] <= cycle - ROTATOR_DELAY:
+            self.rotator_offset = self.offset_changes.pop(0)[1]
         lock_event = lof_event = False
         hit = None
         if self.state == HUNT and older is not None:
@@ -454,6 +461,7 @@ class Deframer:
         # the candidate word of the found FAS is word 0 of a frame
         if hit is not None:
             self.offset = hit
+            self.offset_changes.append((cycle, hit))
             aligned = align(older, newer, self.offset)
             self.state = PRESYNC
             self.noted_mfas = window[candidate_start(hit) + 6]
@@ -495,7 +503,8 @@ class Deframer:
         if lock:
             self.track(aligned, position, lock_event, cycle)
         mfas = list(self.expected) if lock else [0] * SLICES
-        self.payload.append(PayloadWord(cycle + LATENCY, int(lock), int(sof), row, mfas, aligned))
+        data = align(older, newer, self.rotator_offset)
+        self.payload.append(PayloadWord(cycle + LATENCY, int(lock), int(sof), row, mfas, data))
 
     def count_aligner(self, name):
         self.aligner_counters[name] = min(self.aligner_counters[name] + 1, COUNTER_LIMIT)

@@ -127,6 +127,25 @@ def test_offset_round_trip():
         assert all(word.lock == word.sof == word.row == 0 and word.mfas == [0] * 4 for word in unlocked)
 
 
+def test_rotator_takes_a_found_offset_three_cycles_late():
+    offset = 37
+    traffic = Traffic(2, seed=4)
+    words = words_of(traffic.stream(offset))
+
+    # one idle cycle after the word that finds the FAS, so the lag counts cycles, not words
+    cycles = present(words, {2: 1})
+    model = Deframer(tcm_levels=1).run(cycles)
+    found = model.payload[1]
+    assert model.offset == offset
+    for number, word in enumerate(model.payload[:5]):
+        if word.cycle - found.cycle >= 3:
+            expected = words[number - 1][offset:] + words[number][:offset]
+        else:
+            expected = words[number]
+        assert word.data == expected, number
+    assert [word.cycle - found.cycle for word in model.payload[1:4]] == [0, 2, 3]
+
+
 def test_bip_bei_and_iae_counts():
     traffic = Traffic(8, seed=9)
     traffic.bip_error(2, 0, "sm", 4)
