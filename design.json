@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,7 +79,8 @@
       "+test=tti",
       "+test=history",
       "+test=resets",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
