@@ -437,9 +437,10 @@ from that.
        first that leaves with ``pl_lock = 0``, and the aligner does not search
        its window.
    * - ``HIST_ADDR`` capture
-     - the macro is read in cycle X+2, or in the first later cycle in which the
-       read-modify-write leaves it free, and ``HIST_DATA0`` to ``HIST_DATA3``
-       hold the word from the cycle after that read
+     - the macro read is issued in cycle X+2, or in the first later cycle in
+       which the read-modify-write leaves the macro free, and ``HIST_DATA0`` to
+       ``HIST_DATA3`` hold the word, with busy 0, from the second cycle after
+       the issue
 
 The acknowledge crosses two ``pclk`` edges after cycle X, so every effect in the
 table is in place before ``apb_pready`` rises.
