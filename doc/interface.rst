@@ -777,7 +777,16 @@ Counters, snapshots and the snapshot rule
 Every counter register reads a snapshot, never the live counter. Snapshots are
 0 after reset and change only when 1 is written to ``CNT_SNAP``. The counters
 are 32 bits and saturate at ``0xFFFF_FFFF``. What each counts is in the
-specification.
+specification. Writes to the counter registers are ignored and give no error.
+
+A ``CNT_SNAP`` write executed in cycle X (see Access timing in the core) copies
+every counter to its snapshot and clears it at the end of cycle X+1. An event
+counts in the cycle at whose end the counter adds it. For a slice counter that
+is the cycle after the monitor's check of the byte or field, and for the
+aligner's ``FAS_ERR``, ``OOF_EVENTS`` and ``LOF_EVENTS`` it is the cycle of the
+event itself. An event counted in cycle X or earlier goes into the snapshot,
+and one counted in cycle X+1 or later into the new period. "The same cycle" in
+the table below means cycle X+1.
 
 History readout
 ---------------
@@ -831,6 +840,11 @@ same cycle or overlap in time, with what is seen.
        counter starts from the increment (it counts in the new period).
    * - ``CNT_SNAP`` on a saturated counter
      - The snapshot reads ``0xFFFF_FFFF`` and the counter restarts from 0.
+   * - ``CNT_SNAP`` and the increment that would take a counter past
+       ``0xFFFF_FFFF``, in the same cycle
+     - The snapshot takes the count without that increment, and the new
+       period starts from the increment. One cycle later, the snapshot reads
+       ``0xFFFF_FFFF`` and the new period starts from 0.
    * - A W1C and a set of the same bit in one cycle (``INT_STATUS``,
        ``CHANGE_MAPn``)
      - The set wins and the bit stays 1. With the W1C executed in cycle X and
