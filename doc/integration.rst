@@ -237,6 +237,17 @@ behind clock gates, as above.
      - 126.0
      - 67.3
 
+Hold buffers
+------------
+
+Hold buffers take 8.16% of the standard-cell area on run route-05, under the
+10% target: 9,227 buffers with 749.7 um2 of the 9,188.6 um2 of standard cells.
+They are counted by instance in the final DEF. A hold buffer is a buffer that
+the hold repair inserted in the clock tree stage or in the ECO (instance names
+``hold*``), or one of the ECO's delay buffers on the APB scan clock
+(``scan_clock_delay*``). The area of every standard cell counts, fill, decap
+and tap cells aside (``scripts/cell_shares.py``).
+
 Power
 -----
 
