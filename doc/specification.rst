@@ -968,8 +968,9 @@ are scheduled (``flow/cts_groups.tcl``):
   offset's launch ahead of the 512 selects and takes the slack from the aligner
   state that loads the copies,
 * the 11 compare-control registers of the history (compare row, compare valid,
-  and the primed and priming flags) 40 ps early, until the class is bound by
-  the macro read path,
+  and the primed and priming flags) 40 ps early, which gives the compare row's
+  fanout into the change maps more time and takes it from the paths that load
+  the compare row,
 * the 32 BIP-8 word parity registers 30 ps late, which gives the mask and
   reduction more time and takes it from the accumulator side. A late group is
   capped by the insertion limit: the word parity registers sit at about 300 ps,

@@ -92,11 +92,15 @@ def main():
         "to the change flags. The end side is every path that ends at them, for a macro group the",
         "address, write data and enable pins. Paths from a register group to itself do not move with",
         "its offset and are left out. Each cell gives the worst slack before and after scheduling.",
-        "Before scheduling, each sink is moved to the registers' mean arrival, so the launch of its",
-        "start paths and the capture of its end paths shift by that difference (late arrivals for",
-        "start setup and end hold, early ones for start hold and end setup). For a macro the shift is",
-        "taken pin by pin, for a register group from the group's mean, so those figures hold to within",
-        "the group's spread. Common-path pessimism is taken as unchanged.",
+        "The after figure is measured on this layout. The before figure is derived on the same layout,",
+        "not measured on another one: each sink is moved to the registers' mean arrival, so the launch",
+        "of its start paths and the capture of its end paths shift by that difference (late arrivals",
+        "for start setup and end hold, early ones for start hold and end setup). For a macro the shift",
+        "is taken pin by pin, for a register group from the group's mean. An unscheduled sink can sit",
+        "anywhere in the nominal tree's spread (its skew, in the clock report), so the before figure",
+        "is good to about half that skew, and common-path pessimism is taken as unchanged. The layout",
+        "without the register groups, as built and timed, is compared with this one in the run record",
+        "named above.",
         "",
         "All figures are in ps. The macros have a typical view only, so every figure on a macro path",
         "is an estimate.",
@@ -112,8 +116,8 @@ def main():
                          pair(row, "read_setup"), pair(row, "read_hold"),
                          pair(row, "write_setup"), pair(row, "write_hold")])
         lines += grid(header, rows) + [""]
-    lines += ["Each slack cell reads before / after. Spread is the latest less the earliest arrival",
-              "within the group.", ""]
+    lines += ["Each slack cell reads before (derived) / after (measured). Spread is the latest less the",
+              "earliest arrival within the group.", ""]
 
     pathlib.Path(args.out).write_text("\n".join(lines))
     print("offset_table: wrote %s (%d scheduled sinks)" % (args.out, total))
