@@ -16,8 +16,10 @@ export POST_CTS_TCL = $(POST_PLACE_DIR)/post_cts.tcl
 export CTS_SDC_FILE = $(abspath $(FLOW_SDC))
 
 # The macro clock pins are hung on the tree this much ahead of the nominal
-# tree (ps, on global routes), within the tolerance.
-export CTS_MACRO_EARLY = 70
+# tree (ps, on global routes), within the tolerance. The routed layout puts
+# them about 5 ps less early than global routes do, so the aim sits above the
+# middle of the planned 60 to 80 ps.
+export CTS_MACRO_EARLY = 75
 export CTS_MACRO_TOLERANCE = 8
 
 # Register groups of cts_groups.tcl are brought within this tolerance of
