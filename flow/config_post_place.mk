@@ -17,10 +17,11 @@ export CTS_SDC_FILE = $(abspath $(FLOW_SDC))
 
 # The macro clock pins are hung on the tree this much ahead of the nominal
 # tree (ps, on global routes), within the tolerance. The routed layout puts
-# them about 5 ps less early than global routes do, so the aim sits above the
-# middle of the planned 60 to 80 ps.
-export CTS_MACRO_EARLY = 75
-export CTS_MACRO_TOLERANCE = 8
+# them up to 6 ps less early than global routes do, so the aim sits a little
+# above the middle of the planned 60 to 80 ps, with a tolerance that keeps
+# both ends inside it.
+export CTS_MACRO_EARLY = 73
+export CTS_MACRO_TOLERANCE = 5
 
 # Register groups of cts_groups.tcl are brought within this tolerance of
 # their targets (ps). A delay stage that takes a late group's sink past the
