@@ -5,7 +5,10 @@ Bangkok-DFR design review
 The plan was reviewed twice by reviewers who had no part in it and worked from
 the requirements and the plan alone. Each finding is a concrete case that
 breaks the plan. The first review gave R1 to R12 and the second C1 to C5. Every
-fix is now part of the specification and the interface document.
+fix is now part of the specification and the interface document. The later
+change that schedules register groups of the feedback classes (specification,
+section Useful skew on the feedback paths) was reviewed the same way, on its
+scripts, run records and the route-05 layout, and gave S1 to S4.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -163,3 +166,45 @@ in ``runs/``, not here.
      - One strobe at once on loss of frame with every BDI = 1 and every
        BEI = 0, held until the first strobe after re-lock.
      - ``defects``
+   * - S1
+     - The late group's insertion guard was checked before each delay stage
+       with an assumed 20 ps, while a stage really added 30 to 36 ps. On
+       route-05 a BIP-8 word parity sink reached 348.6 ps on global routes
+       against the stage's own limit of 342 ps, and four clusters ended 11 to
+       15 ps past their target with no warning.
+     - low
+     - A stage that takes a sink past the limit is taken out again, the first
+       stage is predicted from the last one measured, and clusters outside the
+       tolerance are warned and listed in ``register_clock.rpt``. The limit is
+       the specification's 350 ps read on global routes, which run later than
+       the routed layout.
+     - clock tree stage report, own clock report (insertion)
+   * - S2
+     - The register groups were hung after the macro schedule and moved the
+       nominal tree by 5.4 ps, leaving macro slice 2 at -82.2 ps on global
+       routes, outside the planned 60 to 80 ps, with no check after.
+     - low
+     - The groups are hung first, and the macro passes then check every slice
+       against the nominal as the groups leave it. The macro aim is 73 ps
+       within 5 ps, which kept the routed slices inside 60 to 80 ps.
+     - own clock report (offsets), ``doc/offsets.rst``
+   * - S3
+     - The documents said the history class ended bound by the macro read
+       path. On route-05 its worst path still started at the compare control
+       and ended at the change event flag (128.1 ps against 160.3 ps for the
+       macro path), and the class gained 11.1 ps, not the 40 ps offset.
+     - medium
+     - The specification and the run record now give the class as measured.
+       The offset is kept, because it still raises the class's worst slack and
+       its hold cost at FF is small.
+     - ``scripts/feedback_paths.tcl`` on the routed layout
+   * - S4
+     - The offset table's before figures are derived on the scheduled layout,
+       not measured on the unscheduled one, and differ from route-04's by up
+       to 29 ps (compare control start setup 88.2 against 117.0 ps), more than
+       the group's spread that the table gave as their error.
+     - low
+     - The table now says that its before figures are derived, good to about
+       half the tree's skew, and the run record compares the layouts as built.
+     - ``doc/offsets.rst``, run records
+
