@@ -24,8 +24,13 @@ export CTS_MACRO_EARLY = 73
 export CTS_MACRO_TOLERANCE = 5
 
 # Register groups of cts_groups.tcl are brought within this tolerance of
-# their targets (ps).
+# their targets (ps). A delay stage that takes a late group's sink past the
+# insertion limit is taken out again. The limit is the specification's 350 ps,
+# read on global routes, which put the tree about 14 ps later than the routed
+# layout does (route-05: nominal 309.4 ps against 295.8 ps).
 export CTS_GROUP_TOLERANCE = 8
+export CTS_GROUP_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CTS_GROUP_INSERTION_LIMIT = 350
 
 # repair after the tree
 # The tree is repaired in POST_CTS_TCL, once the port budgets follow it.

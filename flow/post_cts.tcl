@@ -117,12 +117,14 @@ proc ungated_taps {root_pin} {
 # The groups are hung before the macros, whose passes then check the macro
 # slices against the nominal tree as these groups leave it.
 # Each group in cts_groups.tcl is split by the leaf net that clocks it now, so
-# every cluster stays local. A cluster gets a buffer of its own beside its
-# registers, fed from the ungated tap that brings it closest to the target,
-# with the same prediction as the macros. Only early groups are built, so no
-# scheduled register can pass the insertion limit.
+# every cluster stays local. An early cluster gets a buffer of its own beside
+# its registers, fed from the ungated tap that brings it closest to the
+# target, with the same prediction as the macros. A late cluster gets delay
+# buffers in series on its own branch until it reaches the target. No late
+# sink may pass CTS_GROUP_INSERTION_LIMIT.
 source [file join [file dirname [info script]] cts_groups.tcl]
 set group_tolerance $::env(CTS_GROUP_TOLERANCE)
+set insertion_limit $::env(CTS_GROUP_INSERTION_LIMIT)
 set register_pins [all_registers -rise_clock clk_core -edge_triggered -clock_pins]
 set group_pins {}
 foreach {group offset pattern} $::scheduled_groups {
@@ -153,10 +155,8 @@ proc pin_centroid {pins} {
 set nominal [nominal_arrival]
 set group_results {}
 set outside {}
+set stage_delay 30.0
 foreach {group offset pattern} $::scheduled_groups {
-  if {$offset >= 0} {
-    utl::error FLW 944 "clock group $group: only early groups are built, not $offset ps"
-  }
   set target [expr {$nominal + $offset}]
   set clusters {}
   foreach pin [dict get $group_pins $group] {
@@ -168,52 +168,90 @@ foreach {group offset pattern} $::scheduled_groups {
     lassign [pin_centroid $pins] x y
     set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     set name sched_${group}_$index
-    global_route -start_incremental
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location $location \
-      -buffer_name $name -net_name $name
-    global_route -end_incremental
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
-      -filter "direction == output"]]
-    set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
-    set stage 25.0
-    set per_micron 0.3
-    set tried {}
-    set best {}
-    for {set try 1} {$try <= 6} {incr try} {
-      set choice {}
-      foreach tap [ungated_taps $root_pin] {
-        lassign $tap net arrival tap_x tap_y
-        if {[dict exists $tried $net]} continue
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set predicted [expr {$arrival + $stage + $per_micron * $distance}]
-        if {$choice eq "" || abs($predicted - $target) < abs([lindex $choice 1] - $target)} {
-          set choice [list $net $predicted $arrival $distance]
+    if {$offset < 0} {
+      global_route -start_incremental
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location $location \
+        -buffer_name $name -net_name $name
+      global_route -end_incremental
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+        -filter "direction == output"]]
+      set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
+      set stage 25.0
+      set per_micron 0.3
+      set tried {}
+      set best {}
+      for {set try 1} {$try <= 6} {incr try} {
+        set choice {}
+        foreach tap [ungated_taps $root_pin] {
+          lassign $tap net arrival tap_x tap_y
+          if {[dict exists $tried $net]} continue
+          set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+          set predicted [expr {$arrival + $stage + $per_micron * $distance}]
+          if {$choice eq "" || abs($predicted - $target) < abs([lindex $choice 1] - $target)} {
+            set choice [list $net $predicted $arrival $distance]
+          }
         }
+        if {$choice eq ""} break
+        lassign $choice net predicted arrival distance
+        dict set tried $net 1
+        global_route -start_incremental
+        disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+        connect_pin [get_nets $net] $buffer_input
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set error [expr {[mean_arrival $pins] - $target}]
+        puts [format "Clock tree: group %s cluster %d (%d pins) from %s reaches %+.1f against the target" \
+          $group $index [llength $pins] $net $error]
+        if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $net $error] }
+        if {abs($error) <= $group_tolerance} break
+        set stage [expr {[mean_arrival $pins] - $arrival - $per_micron * $distance}]
       }
-      if {$choice eq ""} break
-      lassign $choice net predicted arrival distance
-      dict set tried $net 1
-      global_route -start_incremental
-      disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
-      connect_pin [get_nets $net] $buffer_input
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-      set error [expr {[mean_arrival $pins] - $target}]
-      puts [format "Clock tree: group %s cluster %d (%d pins) from %s reaches %+.1f against the target" \
-        $group $index [llength $pins] $net $error]
-      if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $net $error] }
-      if {abs($error) <= $group_tolerance} break
-      set stage [expr {[mean_arrival $pins] - $arrival - $per_micron * $distance}]
+      if {[get_full_name [get_nets -of_objects $buffer_input]] ne [lindex $best 0]} {
+        global_route -start_incremental
+        disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
+        connect_pin [get_nets [lindex $best 0]] $buffer_input
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+      }
+      set_dont_touch $buffer
+      set_dont_touch [get_nets -of_objects [lindex $pins 0]]
+    } else {
+      set stages 0
+      while {$stages < 4 && [mean_arrival $pins] + $stage_delay / 2 < $target} {
+        set latest 0.0
+        foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+        if {$latest + $stage_delay > $insertion_limit} break
+        set before [mean_arrival $pins]
+        incr stages
+        global_route -start_incremental
+        insert_buffer -buffer_cell $::env(CTS_GROUP_DELAY_CELL) -load_pins $pins -location $location \
+          -buffer_name ${name}_$stages -net_name ${name}_$stages
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set stage_delay [expr {[mean_arrival $pins] - $before}]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] \
+          -filter "direction == output"]]
+        set buffer_name [get_full_name $buffer]
+        set latest 0.0
+        foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+        # A stage that takes a sink past the limit is taken out again.
+        if {$latest > $insertion_limit} {
+          if {![string match sched_* $buffer_name]} {
+            utl::error FLW 944 "clock group $group: $buffer_name is not a delay stage of the schedule"
+          }
+          global_route -start_incremental
+          remove_buffers $buffer_name
+          global_route -end_incremental
+          estimate_parasitics -global_routing
+          incr stages -1
+          break
+        }
+        set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects [lindex $pins 0]]
+      }
+      puts [format "Clock tree: group %s cluster %d (%d pins) gets %d delay stages, %+.1f against the target" \
+        $group $index [llength $pins] $stages [expr {[mean_arrival $pins] - $target}]]
     }
-    if {[get_full_name [get_nets -of_objects $buffer_input]] ne [lindex $best 0]} {
-      global_route -start_incremental
-      disconnect_pin [get_nets -of_objects $buffer_input] $buffer_input
-      connect_pin [get_nets [lindex $best 0]] $buffer_input
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-    }
-    set_dont_touch $buffer
-    set_dont_touch [get_nets -of_objects [lindex $pins 0]]
     set error [expr {[mean_arrival $pins] - $target}]
     if {abs($error) > $group_tolerance} {
       dict lappend outside $group [format "%d:%+.1f" $index $error]
