@@ -961,27 +961,60 @@ ps).
 
 The counter class is bound by its own increment loop, so no offset can raise
 it, and the counters are left on the nominal tree. In the three other classes
-the worst path leaves a small group whose other side has room, so those groups
-are scheduled (``flow/cts_groups.tcl``):
+the worst path leaves or enters a small group whose other side has slack to
+give. Offsets were tried on three such groups: the 51 offset copies of the
+rotator 50 ps early, the 11 compare-control registers of the history (compare
+row, compare valid, and the primed and priming flags) 40 ps early, and the 32
+BIP-8 word parity registers 30 ps late.
 
-* the 51 offset copies of the rotator 50 ps early, which moves the lock
-  offset's launch ahead of the 512 selects and takes the slack from the aligner
-  state that loads the copies,
-* the 11 compare-control registers of the history (compare row, compare valid,
-  and the primed and priming flags) 40 ps early, which gives the compare row's
-  fanout into the change maps more time and takes it from the paths that load
-  the compare row,
-* the 32 BIP-8 word parity registers 30 ps late, which gives the mask and
-  reduction more time and takes it from the accumulator side. A late group is
-  capped by the insertion limit: the word parity registers sit at about 300 ps,
-  and the clock tree stage stops a late cluster at 342 ps on global routes.
+.. list-table:: Worst SS setup of each class on the routed layout (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
-On the routed layout of run route-05 the three classes' worst SS setup went
-from 135.3, 126.1 and 117.0 ps to 152.6, 158.3 and 128.1 ps, and the FF hold of
-every class stayed at 16.8 ps or more. The hold repair that the offsets need is
-small, and the hold-buffer share fell from 8.48% to 8.15%, because the early
-offset copies and compare registers give hold to the paths into them. The
-counter class kept 95.3 ps. Run records: ``runs/route-05.rst``.
+   * - Class
+     - route-04, macros only
+     - route-05, three groups
+     - route-06, three groups (released)
+     - route-07, offset copies only
+   * - BIP-8 loop
+     - 135.3
+     - 152.6
+     - 123.7
+     - 117.4
+   * - lock offset
+     - 126.1
+     - 158.3
+     - 163.6
+     - 151.7
+   * - history compare
+     - 117.0
+     - 128.1
+     - 111.5
+     - 79.5
+   * - counters
+     - 91.6
+     - 95.3
+     - 97.8
+     - 82.0
+
+The BIP-8 and history classes are far from critical, so timing repair leaves
+their paths where placement puts them, and their slack moves by 20 ps or more
+from one layout to the next, about as much as the offsets. Each group still
+raised its class on average over the layouts with it and without it: the
+offset copies by about 32 ps, the compare control by about 21 ps and the word
+parity by about 12 ps, and route-07, which kept only the offset copies, lost
+32 ps in the history class against route-06. So all three groups are scheduled
+(``flow/cts_groups.tcl``), and route-06 is the released layout. The early
+offset copies move the lock offset's launch ahead of the 512 selects and take
+the time from the aligner state that loads them, which had 240 ps to spare.
+The early compare control gives the compare row's fanout into the change maps
+more time and takes it from the paths that load the compare row. The late word
+parity gives the mask and reduction more time and takes it from the
+accumulator side. A late group is capped by the insertion limit: the clock
+tree stage takes out any delay stage that puts a sink past 350 ps on global
+routes, which run later than the routed layout. On route-06 every class kept
+its FF hold at 16.8 ps or more, and the hold-buffer share was 8.30%. Run
+records: ``runs/route-05.rst`` and ``runs/route-07.rst``.
 
 Hold buffers must stay under 10% of the standard-cell area. LVT is the base
 threshold, and SLVT is allowed on at most 25% of the cells. The macro timing

@@ -73,11 +73,14 @@ port registers from the mean (ps)           16.1            23.0
 router violations                           0               0
 ==========================================  ==============  ==============
 
-The history class gained less than its 40 ps offset because it is now bound by
-the macro read data into the change maps (160.3 ps), which the macro schedule
-already sets. The hold repair that the offsets need is small, and the early
+The history class gained only 11.1 ps of its 40 ps offset. Its worst path
+still starts at the compare control, now ending at the change event flag
+(``ev_change``) through the OR reduction of the change bits, whose data path
+came out 17 ps longer than on route-04, 32.2 ps below the macro read path
+(160.3 ps). The hold repair that the offsets need is small, and the early
 groups give hold back to the paths into them, so the hold-buffer share fell.
 The unscheduled skew grew by 10.7 ps and the port spread by 6.9 ps, both within
-their limits. The offset table (``doc/offsets.rst``) is generated from this
-layout. A clean rebuild from commit 418f4cf gave the same final DEF to the
-last byte.
+their limits. The offset table (``doc/offsets.rst``) was generated from this
+layout at the time. A clean rebuild from commit 418f4cf gave the same final DEF to the
+last byte. Runs route-06 and route-07 (``runs/route-07.rst``) later showed that
+the BIP-8 and history gains did not hold on another layout.
