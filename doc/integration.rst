@@ -47,7 +47,7 @@ The port budgets count from the mean clock arrival at the block's registers, so
 the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
 figures below. Arrival is the insertion delay from the pin to the register's
 clock pin, midway between the early and late arrival with the 5% derate. The
-figures come from the routed layout of run route-05 with its extracted
+figures come from the routed layout of run route-06 with its extracted
 parasitics (``make port-report``), one corner per session.
 
 .. list-table::
@@ -59,24 +59,24 @@ parasitics (``make port-report``), one corner per session.
      - TT
      - FF
    * - ``clk_core``, every register
-     - 273.7
-     - 209.4
-     - 174.5
+     - 275.4
+     - 210.6
+     - 175.4
    * - ``clk_core``, the 2,239 port registers
-     - 276.1
-     - 211.0
-     - 175.7
+     - 277.2
+     - 211.8
+     - 176.4
    * - ``clk_core`` port registers, earliest to latest
-     - 263.9 to 296.9
-     - 201.9 to 225.4
-     - 168.1 to 186.6
+     - 263.9 to 298.6
+     - 201.6 to 226.6
+     - 167.8 to 187.8
    * - ``pclk``, the 87 APB port registers
-     - 229.2
-     - 171.9
-     - 140.0
+     - 232.0
+     - 173.9
+     - 141.6
 
 In shift mode ``scan_clk`` reaches the registers through the same tree after
-the clock muxes, at a mean of 430.1 ps (SS) and 258.2 ps (FF) over the 7,638
+the clock muxes, at a mean of 451.0 ps (SS) and 268.5 ps (FF) over the 7,638
 registers that the timer reaches. It does not time registers behind a clock
 gate whose test enable is held at 1, so those are left out of these two
 figures. Sign-off times them.
@@ -178,7 +178,7 @@ external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
 an input it is how much earlier than the budget's minimum the neighbor's data
 may change. For an output it is the hold requirement that the neighbor's
 register may have beyond a minimum delay of 0. The figures come from run
-route-05 (``make port-report``). In shift mode every port is timed on
+route-06 (``make port-report``). In shift mode every port is timed on
 ``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
 behind clock gates, as above.
 
@@ -192,56 +192,56 @@ behind clock gates, as above.
      - shift, SS
      - shift, FF
    * - ``rx_data``, ``rx_valid``
-     - 67.3
-     - 18.9
-     - 66.8
-     - 14.7
+     - 73.1
+     - 23.1
+     - 45.0
+     - 7.0
    * - ``thru_in``
-     - 75.8
-     - 23.9
-     - 58.9
-     - 10.0
+     - 74.9
+     - 22.7
+     - 46.8
+     - 5.9
    * - APB inputs
-     - 53.2
-     - 12.3
-     - 78.3
-     - 42.2
+     - 52.2
+     - 12.1
+     - 54.2
+     - 27.9
    * - ``scan_in``
-     - 53.3
-     - 21.8
-     - 36.4
-     - 7.9
+     - 47.9
+     - 22.4
+     - 19.8
+     - 5.6
    * - ``pl_*``
-     - 120.0
-     - 51.6
-     - 117.7
-     - 54.7
+     - 114.6
+     - 49.0
+     - 122.1
+     - 54.4
    * - ``thru_out``
-     - 154.0
-     - 82.2
-     - 151.8
-     - 85.2
+     - 138.7
+     - 75.0
+     - 146.2
+     - 80.5
    * - ``bwd_*``
-     - 128.3
-     - 55.7
-     - 126.1
-     - 58.7
+     - 122.2
+     - 51.5
+     - 129.6
+     - 57.0
    * - APB outputs and ``irq``
-     - 139.8
-     - 70.3
-     - 123.1
-     - 52.3
+     - 132.9
+     - 67.5
+     - 127.5
+     - 55.4
    * - ``scan_out``
-     - 128.3
-     - 64.3
-     - 126.0
-     - 67.3
+     - 127.8
+     - 66.1
+     - 138.2
+     - 71.6
 
 Hold buffers
 ------------
 
-Hold buffers take 8.16% of the standard-cell area on run route-05, under the
-10% target: 9,227 buffers with 749.7 um2 of the 9,188.6 um2 of standard cells.
+Hold buffers take 8.30% of the standard-cell area on run route-06, under the
+10% target: 9,489 buffers with 764.1 um2 of the 9,207.8 um2 of standard cells.
 They are counted by instance in the final DEF. A hold buffer is a buffer that
 the hold repair inserted in the clock tree stage or in the ECO (instance names
 ``hold*``), or one of the ECO's delay buffers on the APB scan clock
@@ -345,7 +345,7 @@ are not on the chains. The chain order comes with the stitched netlist.
      - 95
      - inverted
 
-Chain lengths are those of run route-05 (the same as route-04), measured by
+Chain lengths are those of run route-06 (the same as route-04), measured by
 the scan shift simulation of the routed netlist (``scripts/scan_shift_sim.py``),
 which pushes a pattern through every chain in 868 ``scan_clk`` cycles. They
 follow the stitching by location and can move by a flop or two between

@@ -1012,8 +1012,9 @@ more time and takes it from the paths that load the compare row. The late word
 parity gives the mask and reduction more time and takes it from the
 accumulator side. A late group is capped by the insertion limit: the clock
 tree stage takes out any delay stage that puts a sink past 350 ps on global
-routes, which run later than the routed layout. On route-06 every class kept
-its FF hold at 16.8 ps or more, and the hold-buffer share was 8.30%. Run
+routes, which run later than the routed layout. On route-06 the classes'
+worst FF hold was 19.2 ps (BIP-8), 17.6 ps (lock), 18.3 ps (history) and
+15.8 ps (counters), and the hold-buffer share was 8.30%. Run
 records: ``runs/route-05.rst`` and ``runs/route-07.rst``.
 
 Hold buffers must stay under 10% of the standard-cell area. LVT is the base

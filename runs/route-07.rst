@@ -44,5 +44,7 @@ BIP-8 word parity, in that order. The flow's worst setup path moved between
 the layouts too: the counter loop on route-04 and route-05, the CSR read
 multiplexer on route-06 (access word to read data, 67.7 ps) and the aligner's
 group hit into the expected MFAS on route-07 (43.8 ps). None of them belongs to
-a scheduled group. The FF hold figures of route-06 were taken at SS only for
-the classes; its FF class run was stopped when route-07 started.
+a scheduled group. The classes' worst FF hold on route-06, timed again on
+its clean rebuild at 2dd2fbc, was 19.2 ps (BIP-8), 17.6 ps (lock), 18.3 ps
+(history) and 15.8 ps (counters). That rebuild gave the same SS figures as
+route-06 to the last digit.
