@@ -259,8 +259,8 @@ The chip's M9 or bump grid should land on every strap.
 
 The block's share of the IR limit is 3% of the supply per rail, measured from
 those straps as ideal sources with 4 mW in each macro and the workload's
-activity. Sign-off measured 1.55% on ``VDD`` and 1.74% on ``VSS`` on run route-04
-(run signoff-03). Because the drops of the levels add, the chip's own grid
+activity. Sign-off measured 1.76% on ``VDD`` and 1.68% on ``VSS`` on run route-06
+(run signoff-06). Because the drops of the levels add, the chip's own grid
 drop up to the straps must fit in the chip's total budget less these 3%.
 
 Hand-off views
