@@ -31,3 +31,4 @@ route-06,2026-12-20 3d38391,final,67.7,0.0,11.1,240,0,9207.8,63760,review fixes:
 route-07,2026-12-21 ab07240,final,43.8,0.0,10.8,239,0,9184.6,63930,experiment: offset copies the only register group (-46.7); classes at SS 117.4 (BIP-8) 151.7 (lock) 79.5 (history) 82.0 (counters); insertion 321.1 skew 40.2 port spread 25.7; hold buffers 8.12%; SLVT 2.51%; rejected for the history class
 views-02,2026-12-21 2dd2fbc,views,,,,,,,,hand-off views of route-06 with SDCs written from the layout (reference pins resolved); LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.7 TT and 2.3 FF); both mode SDCs read clean; check-views-bad fails on each broken copy
 signoff-06,2026-12-21 2dd2fbc,signoff,81.9,0.0,2.5,,0,9207.8,63760,make signoff --record from a clean checkout on route-06: SIGNOFF PASS (28 checks; 6 not applicable); drop VDD 1.76% VSS 1.68%; mutants 30/30 and 20/20; hold is shift mode at FF
+release-1.0,2026-12-21 c8b9c61,signoff,81.9,0.0,2.5,,0,9207.8,63760,signoff --release on the build of signoff-06 (route-06): SIGNOFF PASS (29 checks; 5 not applicable); release true with nothing left out; record 17 of 17

@@ -12,8 +12,8 @@ is built flat in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C).
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: signed off, release 1.0.** Release 1.0 is the commit named in
-`runs/release-1.0.rst`, which records its two runs. `make signoff` from a clean
+**Status: signed off, release 1.0.** Release 1.0 is commit c8b9c61, and
+`runs/release-1.0.rst` records its two runs. `make signoff` from a clean
 checkout of commit 2dd2fbc rebuilt every stage to GDS (the layout of run
 route-06) and ended in SIGNOFF PASS (run signoff-06), the project's own checks
 passed on the same layout, and `signoff run signoff/dfr.toml --release` passed
