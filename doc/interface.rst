@@ -5,7 +5,8 @@ Bangkok-DFR interface
 This document gives what is seen at the ports and registers of ``dfr_top``, fully
 enough to verify the design from it. The behaviour behind the ports is in the
 specification (``doc/specification.rst``), and cycle numbers here use its
-pipeline and reset timing.
+pipeline and reset timing. The document describes revision 2, and the few
+differences from revision 1 are listed under Revisions at the end.
 
 Ports
 =====
@@ -468,7 +469,8 @@ given. Bits not listed read 0. Access types are RO (read-only), RW, WO
      - [31:0]
      - RO
      - see text
-     - ``32'h0DF4_0001 | (TCM_LEVELS << 8)``, so ``0x0DF4_0201`` as built
+     - ``32'h0DF4_0002 | (TCM_LEVELS << 8)``, so ``0x0DF4_0202`` as built
+       (revision 2 in bits [7:0])
    * - 0x004
      - CONTROL
      - [0]
@@ -505,6 +507,12 @@ given. Bits not listed read 0. Access types are RO (read-only), RW, WO
      - RO
      - 0
      - history read busy (same as ``HIST_STATUS.busy``)
+   * -
+     -
+     - [20:17]
+     - RO
+     - 0
+     - MFAS re-learn, slice s at bit 17+s
    * - 0x00C
      - INT_STATUS
      - [0]
@@ -547,9 +555,15 @@ given. Bits not listed read 0. Access types are RO (read-only), RW, WO
      - W1C
      - 0
      - a defect of the slice changed (dBDI, dIAE, dLTC or dMS)
+   * -
+     -
+     - [23:20]
+     - W1C
+     - 0
+     - the slice entered MFAS re-learn, slice s at bit 20+s
    * - 0x010
      - INT_ENABLE
-     - [19:0]
+     - [23:0]
      - RW
      - 0
      - enable for each ``INT_STATUS`` bit, same positions (bit 3 reads 0)
@@ -807,6 +821,46 @@ Example. To read slice 2, row 0, MFAS 0x40, software writes ``0x840`` to
 ``HIST_DATA0`` to ``HIST_DATA3``. Bits [7:0] of ``HIST_DATA0`` are OA1 (``0xF6``),
 and bits [23:16] of ``HIST_DATA1`` (word bits [55:48]) are the MFAS byte, 0x40.
 
+MFAS re-learn
+-------------
+
+``STATUS[17+s]`` is the re-learn state of slice s as the specification defines
+it under Slice tracker, and ``INT_STATUS[20+s]`` records each entry into it. The
+cycles below use the read or write executed in cycle X (see Access timing in the
+core) and these port cycles:
+
+* P, the cycle in which ``pl_sof = 1`` marks the frame that brings the slice's
+  fifth consecutive MFAS mismatch. The slice's field of ``pl_mfas`` in that word
+  is the received MFAS.
+* P', the cycle in which ``pl_sof = 1`` marks the next frame whose MFAS matches.
+* L, the first cycle with ``pl_lock = 0`` after a loss of frame or a rehunt. For
+  a rehunt written in cycle X this is X+4.
+
+A read of ``STATUS`` returns the state as it stands in cycle X. The bit reads 1
+for every X from P-1 on, and 0 again from X = P'-1 or X = L-1, whichever comes
+first. During the core reset and after it the bit reads 0 until the next entry.
+
+The entry sets ``INT_STATUS[20+s]`` at the end of cycle P-1, so the bit reads 1
+from cycle P. It is set only when the ``STATUS`` bit rises. A slice that is
+already in re-learn and meets five more mismatches stays in re-learn without a
+rise, so the bit is not set again. A W1C executed in cycle P-2 or earlier leaves
+the bit 1, because the set comes after it, and one executed in cycle P or later
+clears it. For a W1C in cycle P-1 see Where requests meet. Loss of frame and
+rehunt leave the bit as it is, so only a W1C or the core reset clears it.
+``INT_ENABLE[20+s]`` passes it to ``irq`` like every other interrupt bit.
+
+The core reset clears ``STATUS[20:17]``, ``INT_STATUS[23:20]`` and
+``INT_ENABLE[23:20]`` with the rest of the map, and ``presetn`` alone leaves
+them unchanged.
+
+Example. Slice 2 expects MFAS 0x31 in frame f, but the line carries MFAS 0x90
+from frame f on, counting up by one. Frames f to f+4 are mismatches, and
+word 0 of frame f+4 leaves in cycle P with ``pl_mfas[23:16] = 0x94``. A
+``STATUS`` read executed in cycle P-2 has bit 19 = 0, and one executed in cycle
+P-1 has bit 19 = 1. ``INT_STATUS[22]`` reads 1 from cycle P. Frame f+5 carries
+0x95, which matches, so with its word 0 on ``pl_`` in cycle P' the ``STATUS``
+bit reads 0 from cycle P'-1, while ``INT_STATUS[22]`` stays 1 until a W1C.
+
 Where requests meet
 ===================
 
@@ -850,8 +904,9 @@ same cycle or overlap in time, with what is seen.
      - The set wins and the bit stays 1. With the W1C executed in cycle X and
        the changed overhead word on ``pl_`` in cycle P, they meet at X = P-1
        for ``CHANGE_MAPn`` and at X = P+1 for the change bit of
-       ``INT_STATUS``. A W1C that acts before the set leaves the bit 1, and
-       one that acts after it leaves 0.
+       ``INT_STATUS``. A re-learn bit of ``INT_STATUS`` meets its W1C at
+       X = P-1, with P as under MFAS re-learn. A W1C that acts before the set
+       leaves the bit 1, and one that acts after it leaves 0.
    * - A configuration write in mid-frame
      - It takes effect in the cycle in which the core executes it, as given
        under Access timing in the core. ``INT_ENABLE`` changes ``irq`` within 4
@@ -887,3 +942,32 @@ same cycle or overlap in time, with what is seen.
    * - An APB access and traffic
      - They share nothing but the macros (first row above) and the counters
        (snapshot rule), so traffic never waits for software.
+
+Revisions
+=========
+
+Release 1.0 is revision 1. Revision 2 adds the MFAS re-learn status and
+interrupt of each slice, and software can tell the two apart by ``ID[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - Register and bits
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - ``0x0DF4_0201`` as built
+     - ``0x0DF4_0202`` as built
+   * - ``STATUS[20:17]``
+     - read 0
+     - MFAS re-learn of each slice
+   * - ``INT_STATUS[23:20]``
+     - read 0
+     - each slice's entry into MFAS re-learn, W1C
+   * - ``INT_ENABLE[23:20]``
+     - read 0, writes ignored
+     - enables for ``INT_STATUS[23:20]``
+
+Every other port, register, field, cycle and reset behaviour is the same in
+both revisions.

@@ -19,6 +19,10 @@ at 1.125 GHz at SS (0.63 V, 100 C). It has about 50,000 cells and 16 SRAM macros
 The words arrive at up to one per cycle with any valid pattern, which is 576 Gb/s
 against the 421 Gb/s that OTUC4 needs, so the block never stalls its neighbor.
 
+This document describes revision 2 of the block. Revision 1 is release 1.0, and
+revision 2 adds a status bit and an interrupt for each slice's MFAS re-learn. The
+interface document lists every difference under Revisions.
+
 This document is what the RTL, the Python reference model and the testbench are
 verified against. The ports, their timing and the register map are in the
 interface document (``doc/interface.rst``). Overhead fields follow ITU-T G.709,
@@ -269,7 +273,14 @@ After 5 consecutive mismatches the slice re-learns. Its expected MFAS takes the
 received value of that (fifth) frame, and the slice gets a resync, which clears
 its BIP-8 parity history, its defects, any running delay measurement and its
 history primed flag. From the fifth mismatch until the next frame that matches,
-the slice is in re-learn, and its backward BDI is 1.
+the slice is in re-learn, and its backward BDI is 1. Loss of frame, rehunt and
+the core reset end re-learn at once.
+
+In revision 2 each slice's re-learn state can be read in ``STATUS``, and every
+entry into re-learn sets the slice's bit in ``INT_STATUS``. A slice that is
+already in re-learn and meets five more mismatches re-learns again but does not
+set the bit a second time. The interface document gives the bits and their
+cycles under MFAS re-learn.
 
 ``pl_mfas`` and the history address always use the expected MFAS. In the
 confirming frame and in a re-learn frame that is the received value itself.
