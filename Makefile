@@ -54,6 +54,7 @@ $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.stamp
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/eco.stamp
 
 include tools/flow.mk
+include eco/revision2.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
@@ -93,7 +94,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm counters counters-sim function-checks ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters counters-sim function-checks eco-bench ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -169,11 +170,13 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	grep -q "irq_n" $(VIEW_CHECK_DIR)/bad/sdc.txt
 	@echo "check-views failed on each broken view"
 
-# Every stage from the netlist to GDS and the views, then the full sign-off
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Every stage from the netlist to GDS and the views, then the full sign-off of
+# release 1.0, then the revision 2 ECO on that layout and its own sign-off.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from both runs.
 SIGNOFF_ARGS ?=
 signoff: views own-checks
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory signoff-revision2
 
 # Unit testbenches, each built and run on its own
 UNIT_DIR ?= $(BUILD_DIR)/unit
