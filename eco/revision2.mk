@@ -110,3 +110,9 @@ read-path: $(LAYOUT_DIR)/final.done
 
 eco-read-path: eco-final
 	$(ECO_MAKE) read-path
+
+# Where the ECO's cells stand (doc/eco_cells.png, committed)
+.PHONY: eco-picture
+eco-picture: eco-final
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_LAYOUT_DIR)/final/dfr_top.def --start $(RELEASE_LAYOUT_DIR)/final/dfr_top.def \
+	  --out doc/eco_cells.png
