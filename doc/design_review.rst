@@ -8,7 +8,12 @@ breaks the plan. The first review gave R1 to R12 and the second C1 to C5. Every
 fix is now part of the specification and the interface document. The later
 change that schedules register groups of the feedback classes (specification,
 section Useful skew on the feedback paths) was reviewed the same way, on its
-scripts, run records and the route-05 layout, and gave S1 to S4.
+scripts, run records and the route-05 layout, and gave S1 to S4. Revision 2
+(the MFAS re-learn status and interrupt, made as an ECO on the release 1.0
+layout) was reviewed on its documents, source patch, ECO script and the ECO
+netlist, and gave V1 to V3. That review found no fault in the function or in
+the ECO's logic, which it compared with the patched RTL over every input case
+of the edited registers and by a proof on the read data bits.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -207,4 +212,28 @@ in ``runs/``, not here.
      - The table now says that its before figures are derived, good to about
        half the tree's skew, and the run record compares the layouts as built.
      - ``doc/offsets.rst``, run records
-
+   * - V1
+     - All four ``INT_STATUS[23:20]`` registers sit in chain 6, so the ECO puts
+       its four new scan flops there and the chain grows from 803 to 807 flops.
+       A tester that shifts 804 cycles, as the integration notes said, leaves
+       three stale flops in chain 6, and the revisions table called every
+       other behaviour unchanged.
+     - medium
+     - The integration notes give the chain lengths of each release (chain 6:
+       807, inverted) and a shift of 807 cycles, and the revisions table lists
+       the longer chain.
+     - scan shift simulation of the ECO netlist (``make eco-checks``)
+   * - V2
+     - No bench check wrote ``INT_STATUS`` with strobe 2 low, so a W1C of bits
+       23:20 that ignores its strobe passed all twelve runs.
+     - low
+     - The relearn run writes ``0x00F0_0000`` with ``apb_pstrb = 4'b1011`` and
+       checks that the bits stay set.
+     - ``+test=relearn``
+   * - V3
+     - No bench check read ``apb_prdata`` after a write, so read data gated
+       onto a write (the ECO's new read terms depend on that gate) passed.
+     - low
+     - Every write in the bench now checks ``apb_prdata = 0``, and the relearn
+       run writes ``STATUS`` while the slices are in re-learn.
+     - every bench run, ``+test=relearn``

@@ -330,26 +330,36 @@ are not on the chains. The chain order comes with the stitched netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 52
+   :widths: 26 18 18 38
 
    * - Chain
-     - Flops
+     - Flops, release 1.0
+     - Flops, release 1.1
      - Data at ``scan_out``
-   * - 0 to 7, 9 to 13
+   * - 0 to 5, 7, 9 to 13
+     - 803 each
      - 803 each
      - inverted
+   * - 6
+     - 803
+     - 807
+     - inverted
    * - 8 and 14
+     - 804 each
      - 804 each
      - as shifted in
    * - 15 (APB domain)
      - 95
+     - 95
      - inverted
 
-Chain lengths are those of run route-06 (the same as route-04), measured by
-the scan shift simulation of the routed netlist (``scripts/scan_shift_sim.py``),
-which pushes a pattern through every chain in 868 ``scan_clk`` cycles. They
-follow the stitching by location and can move by a flop or two between
-layouts.
+Chain lengths are those of run route-06 (release 1.0, the same as route-04)
+and eco-01 (release 1.1), measured by the scan shift simulation of the routed
+netlist (``scripts/scan_shift_sim.py``), which pushes a pattern through every
+chain in 868 and 871 ``scan_clk`` cycles. Release 1.1 puts its four new
+registers into chain 6, each just ahead of the ``INT_STATUS`` register of its
+slice. In release 1.0 the lengths follow the stitching by location and can
+move by a flop or two between layouts.
 
 A test runs in this order:
 
@@ -357,7 +367,7 @@ A test runs in this order:
    select ``scan_clk``, and both internal resets are held inactive, so the
    reset pins may be left as they are.
 2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
-   cycles, with ``scan_in`` driven and ``scan_out`` sampled within the 4 ns
+   cycles in release 1.0 and 807 in release 1.1, with ``scan_in`` driven and ``scan_out`` sampled within the 4 ns
    budgets on ``scan_clk``.
 3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
 4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert

@@ -968,6 +968,9 @@ interrupt of each slice, and software can tell the two apart by ``ID[7:0]``.
    * - ``INT_ENABLE[23:20]``
      - read 0, writes ignored
      - enables for ``INT_STATUS[23:20]``
+   * - scan chain 6 (``scan_in[6]`` to ``scan_out[6]``)
+     - 803 flops
+     - 807 flops, with the four new registers (``relearn_last``)
 
 Every other port, register, field, cycle and reset behaviour is the same in
-both revisions.
+both revisions. The integration notes give the chain lengths.
