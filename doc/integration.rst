@@ -10,6 +10,24 @@ connect it. Ports, budgets and registers are in the interface document
 (``doc/interface.rst``), and the behaviour behind them in the specification
 (``doc/specification.rst``).
 
+Releases
+========
+
+Release 1.1 is revision 2 of the design. It adds the MFAS re-learn status and
+interrupt of each slice and reads revision 2 in ``ID`` (the interface
+document's Revisions section). It was made as an ECO on the routed layout of
+release 1.0, which adds 57 cells and moves none, so the outline, the pins and
+their order, the supply straps and the place of every release 1.0 cell are the
+same in both releases. The new cells sit in the CSR area of the band
+(``doc/eco_cells.png``). The figures in these notes come from the release 1.0
+layout (run route-06). Where release 1.1 differs, the difference is given. The
+ECO changes no port path: in the ECO layout (run eco-01) the mean clock arrival
+of the registers, the port register spread, the hold-buffer share and the IR
+drop are within 0.1 ps or 0.1 point of the release 1.0 figures, and its views
+passed the same check (run views-03). The software change to expect is the
+``ID`` value, ``0x0DF4_0202`` against ``0x0DF4_0201``, and the scan change is
+chain 6, which is four flops longer (Scan below).
+
 Clocks
 ======
 
@@ -316,7 +334,9 @@ of every port delay, so they stand alone.
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
 and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
-last result is in the run record views-01.
+results are in the run records views-01 and views-02 (release 1.0). The views
+of release 1.1 come from the ECO layout (``make eco-views``) and passed the same
+check (``make eco-check-views``, run views-03, recorded in ``runs/eco-01.rst``).
 
 Scan
 ====

@@ -32,3 +32,7 @@ route-07,2026-12-21 ab07240,final,43.8,0.0,10.8,239,0,9184.6,63930,experiment: o
 views-02,2026-12-21 2dd2fbc,views,,,,,,,,hand-off views of route-06 with SDCs written from the layout (reference pins resolved); LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.7 TT and 2.3 FF); both mode SDCs read clean; check-views-bad fails on each broken copy
 signoff-06,2026-12-21 2dd2fbc,signoff,81.9,0.0,2.5,,0,9207.8,63760,make signoff --record from a clean checkout on route-06: SIGNOFF PASS (28 checks; 6 not applicable); drop VDD 1.76% VSS 1.68%; mutants 30/30 and 20/20; hold is shift mode at FF
 release-1.0,2026-12-21 c8b9c61,signoff,81.9,0.0,2.5,,0,9207.8,63760,signoff --release on the build of signoff-06 (route-06): SIGNOFF PASS (29 checks; 5 not applicable); release true with nothing left out; record 17 of 17
+eco-01,2026-12-21 a1971a0,final,47.6,0.0,11.2,,0,9214.0,63817,revision 2 as an ECO on route-06: 57 cells added (4 relearn_last scan flops; decode behind address taps; one gate per edited D pin at its register) none moved; 106 nets routed (sign-off 122); read path SS +50.0 ps (route-06 +70.1) after a first placement at -42.6; insertion 333.1 skew 42.0 port spread 23.1; hold buffers 8.29%; SLVT 4.14%; chain 6 807 flops
+views-03,2026-12-21 a1971a0,views,,,,,,,,hand-off views of eco-01; LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.7 TT and 2.3 FF); both mode SDCs read clean
+signoff-eco-01,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,signoff run signoff/dfr_revision2.toml --record on eco-01 (patch before the review's bench checks): SIGNOFF PASS (29 checks; 4 not applicable plus record); frozen: 57 added 0 removed 0 resized 0 moved 122 nets rerouted; drop VDD 1.76% VSS 1.68%; mutants 30/30 and 20/20
+signoff-07,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,make signoff --record from a clean checkout: release 1.0 rebuilt (route-06 again; SIGNOFF PASS dfr 28 checks; every figure equal to signoff-06) then the ECO (eco-01 again) and its sign-off SIGNOFF PASS dfr_revision2 (29 checks); figures in this row are revision 2's; 84 minutes; runs/signoff.csv unchanged
