@@ -36,3 +36,4 @@ eco-01,2026-12-21 a1971a0,final,47.6,0.0,11.2,,0,9214.0,63817,revision 2 as an E
 views-03,2026-12-21 a1971a0,views,,,,,,,,hand-off views of eco-01; LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.7 TT and 2.3 FF); both mode SDCs read clean
 signoff-eco-01,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,signoff run signoff/dfr_revision2.toml --record on eco-01 (patch before the review's bench checks): SIGNOFF PASS (29 checks; 4 not applicable plus record); frozen: 57 added 0 removed 0 resized 0 moved 122 nets rerouted; drop VDD 1.76% VSS 1.68%; mutants 30/30 and 20/20
 signoff-07,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,make signoff --record from a clean checkout: release 1.0 rebuilt (route-06 again; SIGNOFF PASS dfr 28 checks; every figure equal to signoff-06) then the ECO (eco-01 again) and its sign-off SIGNOFF PASS dfr_revision2 (29 checks); figures in this row are revision 2's; 84 minutes; runs/signoff.csv unchanged
+release-1.1,2026-12-21 f0a87ea,signoff,58.3,0.0,2.8,,0,9214.0,63817,signoff run signoff/dfr_revision2.toml --release on the build of signoff-07 (eco-01): SIGNOFF PASS (30 checks; 4 not applicable); release true with nothing left out; record 17 of 17

@@ -21,8 +21,9 @@ ECO on the routed release 1.0 layout: the frozen sources stay as they are,
 (`runs/eco-01.rst`, picture in `doc/eco_cells.png`). `make signoff` from a clean checkout of
 commit 62ed15a rebuilt release 1.0 and the ECO and ended in SIGNOFF PASS for
 both configurations (run signoff-07), with the own checks passing on both
-layouts. The release run, `signoff run signoff/dfr_revision2.toml --release`
-on the release commit, is recorded in `runs/release-1.1.rst`.
+layouts. Release 1.1 is commit f0a87ea, and `signoff run
+signoff/dfr_revision2.toml --release` on it passed with nothing open
+(`runs/release-1.1.rst`).
 
 Release 1.0 is commit c8b9c61 (`runs/release-1.0.rst`): `make signoff` from a
 clean checkout of commit 2dd2fbc rebuilt every stage to GDS (the layout of run
