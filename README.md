@@ -136,7 +136,8 @@ Revision 2 has targets of its own (`eco/revision2.mk`): `eco-source` (the patche
 copy under `build/eco/src`), `eco-synth` (its reference netlist), `eco-layout`
 (the ECO stage), `eco-final`, `eco-views`, `eco-checks`, `eco-check-views`,
 `eco-tables` (`doc/offsets_revision2.rst`), `eco-read-path` and `read-path`
-(the read multiplexer after and before), `eco-picture` and `eco-bench`, which
+(the read multiplexer after and before), `eco-equiv` (the own equivalence
+run, which ends INCONCLUSIVE), `eco-picture` and `eco-bench`, which
 `make ci` runs (the model tests and sign-off's design and bench checks on the
 patched copy). `signoff/dfr_revision2.toml` is its sign-off configuration.
 
@@ -144,7 +145,8 @@ patched copy). `signoff/dfr_revision2.toml` is its sign-off configuration.
 
 The project needs the installed sign-off command `signoff` (only its
 `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD, KLayout, Verilator and Python 3 with pytest. The synthesis,
+platform, OpenROAD, KLayout, Verilator, Python 3 with pytest, and `patch` for
+the revision 2 sources. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and the step
 each one runs are listed in `tools/README.rst`.
 
