@@ -54,7 +54,6 @@ $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.stamp
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/eco.stamp
 
 include tools/flow.mk
-include eco/revision2.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
@@ -94,7 +93,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm counters counters-sim function-checks eco-bench ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters counters-sim function-checks ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -170,13 +169,22 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	grep -q "irq_n" $(VIEW_CHECK_DIR)/bad/sdc.txt
 	@echo "check-views failed on each broken view"
 
-# Every stage from the netlist to GDS and the views, then the full sign-off of
-# release 1.0, then the revision 2 ECO on that layout and its own sign-off.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from both runs.
+# Every stage from the netlist to GDS and the views, the own checks, then the
+# full sign-off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: views own-checks
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory signoff-revision2
+
+# CSR read multiplexer, the worst functional path, at SS and FF
+.PHONY: read-path
+read-path: $(LAYOUT_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)
+	for corner in SS FF; do \
+	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SPEF=$(abspath $(FINAL_SPEF)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
+	    READ_PATH_CORNER=$$corner READ_PATH_OUT=$(abspath $(CHECKS_DIR))/read_path_$$corner.txt \
+	    openroad -no_splash -exit scripts/read_path.tcl > $(CHECKS_DIR)/read_path_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(CHECKS_DIR)/read_path_SS.txt $(CHECKS_DIR)/read_path_FF.txt
 
 # Unit testbenches, each built and run on its own
 UNIT_DIR ?= $(BUILD_DIR)/unit

@@ -80,7 +80,8 @@
       "+test=history",
       "+test=resets",
       "+test=model_case",
-      "+test=scan"
+      "+test=scan",
+      "+test=relearn"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,7 @@ LATENCY = 6
 ROTATOR_DELAY = 3
 COUNTER_LIMIT = 0xFFFF_FFFF
 DELAY_LIMIT = 0xFFFF
-ID_VALUE = 0x0DF4_0000 | 0x01
+ID_VALUE = 0x0DF4_0000 | 0x02
 
 BASE_COUNTERS = ("sm_bip", "sm_bei", "sm_biae", "sm_iae", "pm_bip", "pm_bei", "mfas_err")
 TCM_COUNTERS = ("tcm_bip", "tcm_bei", "tcm_biae", "tcm_iae")
@@ -588,6 +588,8 @@ class Deframer:
                     self.mismatches[slice_number] += 1
                     if self.mismatches[slice_number] == 5:
                         self.mismatches[slice_number] = 0
+                        if not self.relearn[slice_number]:
+                            self.interrupts |= 1 << (20 + slice_number)
                         self.relearn[slice_number] = True
                         self.expected[slice_number] = received[slice_number]
                         monitor.clear()
@@ -665,7 +667,8 @@ class Deframer:
     def status(self):
         lock = self.state in (SYNC, OOF)
         primed = sum(1 << s for s in range(SLICES) if self.history.primed[s])
-        return self.state | (lock << 2) | (self.offset << 3) | (primed << 12)
+        relearn = sum(1 << s for s in range(SLICES) if self.relearn[s])
+        return self.state | (lock << 2) | (self.offset << 3) | (primed << 12) | (relearn << 17)
 
     def defects(self):
         return sum(self.monitors[s].defects() << (8 * s) for s in range(SLICES))

@@ -51,11 +51,12 @@ module csr_core #(
   input  logic [15:0]               tti_accepted,
   input  logic [3:0]                primed,
   input  logic [3:0]                ev_change,
-  input  logic [3:0]                ev_tti_accepted
+  input  logic [3:0]                ev_tti_accepted,
+  input  logic [3:0]                relearn
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h0DF4_0000 | (32'(TCM_LEVELS) << 8) | 32'h01;
-  localparam logic [31:0] INT_BITS = 32'h000F_FFF7;
+  localparam logic [31:0] ID_VALUE = 32'h0DF4_0000 | (32'(TCM_LEVELS) << 8) | 32'h02;
+  localparam logic [31:0] INT_BITS = 32'h00FF_FFF7;
 
   // DM_CONTROL originate bits that exist: path, then one nibble per TCM level
   localparam logic [11:0] ORIGINATE_BITS = (TCM_LEVELS >= 2) ? 12'hFFF : (TCM_LEVELS == 1) ? 12'h0FF : 12'h00F;
@@ -80,6 +81,8 @@ module csr_core #(
   logic [31:0] int_status;
   logic [31:0] int_enable;
   logic [31:0] int_events;
+  logic [3:0]  relearn_last;
+  logic [3:0]  relearn_entry;
   logic [11:0] dm_originate;
 
   logic [31:0] fas_err_count;
@@ -166,7 +169,7 @@ module csr_core #(
       case (access_word)
         10'd0: read_value = ID_VALUE;
         10'd1: read_value = 32'd0;
-        10'd2: read_value = {15'd0, hist_busy, primed, 3'd0, aligner_offset, aligner_state[1], aligner_state};
+        10'd2: read_value = {11'd0, relearn, hist_busy, primed, 3'd0, aligner_offset, aligner_state[1], aligner_state};
         10'd3: read_value = int_status;
         10'd4: read_value = int_enable;
         10'd5: read_value = 32'd0;
@@ -274,13 +277,16 @@ module csr_core #(
   end
 
   // interrupt status, set wins over W1C
-  assign int_events = {12'd0, ev_defect_change, ev_dm_done, ev_tti_accepted, ev_change, 1'b0, ev_oof, ev_lof, ev_lock};
+  assign relearn_entry = relearn & ~relearn_last;
+  assign int_events = {8'd0, relearn_entry, ev_defect_change, ev_dm_done, ev_tti_accepted, ev_change, 1'b0, ev_oof, ev_lof, ev_lock};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       int_status <= 32'd0;
+      relearn_last <= 4'd0;
       irq_level <= 1'b0;
     end else begin
+      relearn_last <= relearn;
       if (write_now && access_word == 10'd3) begin
         int_status <= (int_status & ~write_bits) | int_events;
       end else begin

@@ -462,7 +462,8 @@ module dfr_top #(
     .tti_accepted      (tti_accepted),
     .primed            (primed),
     .ev_change         (ev_change),
-    .ev_tti_accepted   (ev_tti_accepted)
+    .ev_tti_accepted   (ev_tti_accepted),
+    .relearn           (tag_relearn)
   );
 
 endmodule

@@ -14,18 +14,3 @@ dfr,setup_slack_ns,0.08191
 dfr,synth_cells,47929
 dfr,timed_endpoints,55287
 dfr,wire_length_um,834334
-dfr_revision2,bench_cycles,12404
-dfr_revision2,bench_words_per_cycle,1
-dfr_revision2,cell_area_um2,9213.99
-dfr_revision2,core_area_um2,14495.3
-dfr_revision2,die_area_um2,43376.3
-dfr_revision2,excepted_endpoints,188
-dfr_revision2,exceptions,14
-dfr_revision2,hold_slack_ns,0.002773
-dfr_revision2,max_delays_ns,0.888889
-dfr_revision2,period_ns,0.888889
-dfr_revision2,power_mw,150.66
-dfr_revision2,setup_slack_ns,0.058333
-dfr_revision2,synth_cells,47903
-dfr_revision2,timed_endpoints,55303
-dfr_revision2,wire_length_um,835255

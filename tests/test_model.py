@@ -214,6 +214,44 @@ def test_mfas_resync():
     assert payload.mfas == [8, 108, 8, 8]
 
 
+def test_relearn_status_and_interrupt():
+    traffic = Traffic(16, seed=23)
+
+    # slice 1 matches again after its re-learn, slice 2 never steps by one
+    for frame in range(3, 16):
+        traffic.set(frame, 1, mfas=(frame + 100) % 256)
+    for frame in range(3, 14):
+        traffic.set(frame, 2, mfas=(7 * frame + 50) % 256)
+
+    # STATUS[20:17] and INT_STATUS[23:20] right after each frame's word 0
+    seen = {}
+
+    def look(frame, clear=0):
+        def action(model):
+            model.clear_interrupts(clear)
+            seen[frame] = (model.status() >> 17 & 0xF, model.interrupts >> 20 & 0xF)
+        return action
+
+    actions = {aligned_number(frame, 1, 5): look(frame) for frame in range(2, 15)}
+    actions[aligned_number(9, 1, 5)] = look(9, clear=1 << 22)
+    actions[aligned_number(14, 100, 5)] = lambda model: model.rehunt()
+    actions[aligned_number(14, 101, 5)] = look("rehunt")
+    _, model = run(traffic, actions=actions)
+
+    # entry at the fifth mismatch (frame 7), slice 1 out at the next frame
+    assert [seen[frame][0] for frame in range(2, 14)] == [0] * 5 + [0b0110] + [0b0100] * 6
+    assert [seen[frame][1] for frame in range(2, 9)] == [0] * 5 + [0b0110] * 2
+
+    # slice 2 re-learns again at frame 12 without a second set, and misses in frames 3 to 14
+    assert [seen[frame][1] for frame in range(9, 15)] == [0b0010] * 6
+    assert counter(model, 2, MFAS_ERR) == 12
+    assert model.frame_log[11]["expected"][2] == (7 * 12 + 50) % 256
+
+    # loss of lock clears the state but not the interrupt bits
+    assert seen["rehunt"] == (0, 0b0010)
+    assert model.registers()[0x000] == 0x0DF4_0102
+
+
 def test_fas_errors_loss_of_frame_and_relock():
     traffic = Traffic(12, seed=15)
     traffic.fas_error(2, 3)
@@ -366,7 +404,7 @@ def test_errors_case_at_fewer_levels(tcm_levels, tmp_path):
     registers = model.registers()
     full_registers = full.registers()
     assert registers.keys() == full_registers.keys()
-    assert registers[0x000] == 0x0DF4_0001 | tcm_levels << 8
+    assert registers[0x000] == 0x0DF4_0002 | tcm_levels << 8
     for address, value in registers.items():
         if address not in (0x000, 0x00C):
             assert value == full_registers[address] & ~absent_bits(address, tcm_levels), hex(address)
@@ -421,4 +459,4 @@ def test_case_file_format():
     assert report >> 76 == 0x0013 and (report >> 56) & 0xFFFF == 0x0041
 
     registers = {int(line[:3], 16): int(line[3:], 16) for line in read_hex("regs.hex")}
-    assert registers[0x000] == 0x0DF4_0201 and registers[0x008] & 0x1F8 == 37 << 3
+    assert registers[0x000] == 0x0DF4_0202 and registers[0x008] & 0x1F8 == 37 << 3
