@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+"""Distance from every register of a placed DEF to the nearest spare cell of each kind."""
+
+import argparse
+import bisect
+import re
+import sys
+
+SPARE_PREFIX = "spare_"
+
+# Kinds match by master prefix, so every size and threshold flavor counts.
+SPARE_KINDS = [
+    ("ao22", "AO22x"),
+    ("ao21", "AO21x"),
+    ("nand2", "NAND2x"),
+    ("nor2", "NOR2x"),
+    ("inv", "INVx"),
+    ("buf", "BUFx"),
+    ("scan_flop", "SDFH"),
+]
+TIE_PREFIX = "TIE"
+REGISTER_PREFIXES = ("DFF", "SDF")
+PLACEMENTS = ("PLACED", "FIXED", "COVER")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_components(path):
+    try:
+        with open(path, encoding="utf-8") as handle:
+            text = handle.read()
+    except (OSError, ValueError) as error:
+        raise CheckError("cannot read %s (%s)" % (path, error))
+
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units or int(units.group(1)) == 0:
+        raise CheckError("%s has no DEF units (UNITS DISTANCE MICRONS)" % path)
+    units = int(units.group(1))
+
+    header = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;", text, re.M)
+    end = re.compile(r"^\s*END\s+COMPONENTS\b", re.M).search(text, header.end()) if header else None
+    if not end:
+        raise CheckError("%s has no COMPONENTS section" % path)
+    body_start = header.end()
+    body = text[body_start:end.start()]
+
+    components = []
+    offset = 0
+    for statement in body.split(";"):
+        words = statement.split()
+        if words:
+            place = parse_component(words)
+            if place is None:
+                line = text.count("\n", 0, body_start + offset + len(statement) - len(statement.lstrip())) + 1
+                raise CheckError("cannot parse the component at line %d: %s" % (line, " ".join(words)[:120]))
+            components.append(place)
+        offset += len(statement) + 1
+
+    if len(components) != int(header.group(1)):
+        raise CheckError("COMPONENTS %s in the header but %d in the section"
+                         % (header.group(1), len(components)))
+    return units, components
+
+
+def parse_component(words):
+    if words[0] != "-" or len(words) < 3 or words[2].startswith("+"):
+        return None
+    name, master = words[1], words[2]
+    location = None
+    for index in range(3, len(words)):
+        if words[index - 1] != "+":
+            continue
+        if words[index] in PLACEMENTS:
+            fields = words[index + 1:index + 6]
+            if len(fields) < 5 or fields[0] != "(" or fields[3] != ")":
+                return None
+            try:
+                location = (int(fields[1]), int(fields[2]))
+            except ValueError:
+                return None
+    return name, master, location
+
+
+def spare_kind(master):
+    for kind, prefix in SPARE_KINDS:
+        if master.startswith(prefix):
+            return kind
+    if master.startswith(TIE_PREFIX):
+        return "tie"
+    return "other"
+
+
+def sort_registers_and_spares(components):
+    registers = []
+    spares = {kind: [] for kind, _ in SPARE_KINDS}
+    counts = {kind: 0 for kind, _ in SPARE_KINDS}
+    counts["tie"] = 0
+    unplaced = []
+    for name, master, location in components:
+        if name.startswith(SPARE_PREFIX):
+            kind = spare_kind(master)
+            counts[kind] = counts.get(kind, 0) + 1
+            if location is None:
+                unplaced.append("spare " + name)
+            elif kind in spares:
+                spares[kind].append(location)
+        elif master.startswith(REGISTER_PREFIXES):
+            if location is None:
+                unplaced.append("register " + name)
+            else:
+                registers.append((name, location))
+    if unplaced:
+        raise CheckError("%d spares or registers are not placed, first %s" % (len(unplaced), unplaced[0]))
+    return registers, spares, counts
+
+
+def nearest(sorted_spares, xs, x, y):
+    # Walk outward from the register's x, stopping once the x gap alone beats the best.
+    best = None
+    right = bisect.bisect_left(xs, x)
+    left = right - 1
+    while left >= 0 or right < len(xs):
+        if right < len(xs) and (left < 0 or xs[right] - x <= x - xs[left]):
+            spare_x, spare_y = sorted_spares[right]
+            right += 1
+        else:
+            spare_x, spare_y = sorted_spares[left]
+            left -= 1
+        gap = abs(spare_x - x)
+        if best is not None and gap >= best:
+            break
+        distance = gap + abs(spare_y - y)
+        if best is None or distance < best:
+            best = distance
+    return best
+
+
+def check(def_path, distance_um):
+    lines = []
+    units, components = read_components(def_path)
+    registers, spares, counts = sort_registers_and_spares(components)
+
+    lines.append("layout %s, %d registers, planned distance %g um" % (def_path, len(registers), distance_um))
+    if not registers:
+        raise CheckError("no registers (%s* masters) in the layout" % "*, ".join(REGISTER_PREFIXES), lines)
+    total = sum(counts.values())
+    counted = ", ".join("%s %d" % (kind, count) for kind, count in counts.items() if count or kind != "other")
+    if total == 0:
+        raise CheckError("no spares (%s* instances) in the layout" % SPARE_PREFIX, lines)
+    missing = [kind for kind, found in spares.items() if not found]
+    if missing:
+        lines.append("spares %s, total %d" % (counted, total))
+        raise CheckError("no spare of kind %s" % ", ".join(missing), lines)
+
+    limit = distance_um * units
+    over_by_kind = {}
+    for kind, locations in spares.items():
+        locations.sort()
+        xs = [x for x, _ in locations]
+        worst = (-1, None)
+        over = 0
+        for name, (x, y) in registers:
+            found = nearest(locations, xs, x, y)
+            if found > limit:
+                over += 1
+            if found > worst[0]:
+                worst = (found, name, x, y)
+        found, name, x, y = worst
+        over_by_kind[kind] = over
+        lines.append("kind %-10s spares %4d  worst %.1f um at %s (%.1f, %.1f)  over %d"
+                     % (kind, len(locations), found / units, name, x / units, y / units, over))
+    lines.append("spares %s, total %d" % (counted, total))
+
+    failing = {kind: over for kind, over in over_by_kind.items() if over}
+    if failing:
+        raise CheckError("registers farther than %g um from a spare: %s" % (
+            distance_um, ", ".join("%s %d" % (kind, over) for kind, over in failing.items())), lines)
+    lines.append("check_spares: PASS, every register is within %g um of a spare of each kind" % distance_um)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--distance", type=float, default=30.0,
+                        help="planned Manhattan distance in um from a register to a spare of each kind")
+    parser.add_argument("--report", help="file for a copy of the printed report")
+    args = parser.parse_args()
+
+    try:
+        lines = check(args.def_path, args.distance)
+        status = 0
+    except CheckError as error:
+        lines = (error.args[1] if len(error.args) > 1 else []) + ["check_spares: FAIL, " + error.args[0]]
+        status = 1
+
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(text)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
