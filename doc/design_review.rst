@@ -13,7 +13,13 @@ scripts, run records and the route-05 layout, and gave S1 to S4. Revision 2
 layout) was reviewed on its documents, source patch, ECO script and the ECO
 netlist, and gave V1 to V3. That review found no fault in the function or in
 the ECO's logic, which it compared with the patched RTL over every input case
-of the edited registers and by a proof on the read data bits.
+of the edited registers and by a proof on the read data bits. The spare-cell
+plan of release 2.0 (specification, section Spare cells) was reviewed before
+the layout, from the requirements and that plan alone, on worked cases: the
+revision 2 change remade from the planned spares, spare flops joining
+scheduled and unscheduled groups, repair around tied cells, IR and fill. It
+gave P1 to P6, and found the counts, sizes, tie-net loads, the kept-alone
+marking and the IR and utilization effects as the plan gave them.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -237,3 +243,60 @@ in ``runs/``, not here.
      - Every write in the bench now checks ``apb_prdata = 0``, and the relearn
        run writes ``STATUS`` while the slices are in re-learn.
      - every bench run, ``+test=relearn``
+   * - P1
+     - The plan hangs the spare flops on the ungated root. If the registers
+       sat only behind clock gates, a spare there would arrive about 113 ps
+       before them (gate pins at 184 ps, registers at 297 ps by the plan's
+       estimate) and break the 80 ps skew, or cost 94 to 141 padding buffers.
+     - high
+     - No change. The valid bits, the registers with a reset and the scheduled
+       groups' taps already hang on the ungated tree, which the builder
+       balances at register depth with the gates' registers. The clock report
+       of the routed layout counts the spare flops among the unscheduled sinks.
+     - clock report of the release 2.0 layout (``make own-checks``)
+   * - P2
+     - "No clock edit" holds only for a register on the ungated ``clk_core``
+       tree. A fix for a gated register or a ``pclk`` register needs a clock
+       edit too, so the argument against tied-off clock pins applies to the
+       chosen scheme as well.
+     - medium
+     - The specification gives the clock edit for each case (ungated, gated,
+       scheduled, ``pclk``) and compares the two schemes on that basis.
+     - specification, section Spare cells
+   * - P3
+     - A spare flop joining the late BIP-8 word parity branch with a 20 to 30
+       um stub can take that sink from 346.5 ps to 354 to 360 ps at SS, over
+       the 350 ps limit, at the plan's upper nominal of 300 ps.
+     - medium
+     - A fix that joins a scheduled group measures insertion in its own run,
+       and the release 2.0 run record gives the layout's worst insertion,
+       which is the reserve such a fix has.
+     - insertion in the clock report, per fix
+   * - P4
+     - A spare flop that a fix uses stays off the scan chains, so it is
+       unscanned, and stitching it in metal takes four edits and flips the
+       chain's polarity.
+     - medium
+     - Not adopted: the spares keep D, SI and SE tied so that the chains of
+       the base layout do not depend on them. The specification gives both
+       ways for a fix (unscanned and listed, or stitched with one more
+       inversion), which the scan shift simulation measures.
+     - scan shift simulation (spare flops reported off the chains)
+   * - P5
+     - The claim that eight clusters lie within 30 um of the relearn
+       registers does not reproduce: only 4 cluster points lie within 30 um
+       of all four, and they hold 12 AO21, 12 NOR2 and 8 BUFx2 against the
+       19, 16 and 10 that the sample needs.
+     - medium
+     - Clusters carry 4 AO21 and 4 NOR2, the grid went from 7 x 5 to 8 x 5,
+       and the claim is replaced by a measured figure: the spare check gives,
+       for every register, the reach of the whole 66-cell sample, planned at
+       60 um.
+     - ``scripts/check_spares.py`` on the final layout
+   * - P6
+     - A metal-only hold fix has only spare BUFx2 as delay cells, so "spares
+       are never hold buffers" fails once a fix uses one for hold.
+     - low
+     - An unused spare is never a hold buffer, and a spare buffer used for
+       hold counts as one in that fix's share.
+     - specification, section Spare cells

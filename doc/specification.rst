@@ -811,10 +811,13 @@ banks, W x (5W/3 - 168) = 15,000 gives W = 157.8 um. We use about
 take 16 x 16.72 x 84 = 22,472 um2, which is 55% of the area.
 
 The 2 um row halos along the two band edges take another 628 um2, so at exactly
-7,200 um2 the rows would be 51.5% full. The outline is therefore fixed after the
-first synthesis from the real cell area, by the same rule (48% of the rows
-outside the halos). At 7,200 um2 the rule gives about 160 x 266 um, and the CI
-floorplan check measures utilization the same way.
+7,200 um2 the rows would be 51.5% full. The outline was therefore fixed after the
+first synthesis of revision 1 from the real cell area, by the same rule (48% of
+the rows outside the halos), which gave a die of 161.298 x 268.920 um. The chip's
+floorplan places sixteen blocks of this outline, so from release 2.0 on the die
+is held at exactly that size and the pins at exactly their release 1.0
+positions. A netlist that grows is allowed a slightly fuller band rather than a
+new outline, and the CI floorplan check reports the utilization it gets.
 
 Banks and channels
 ------------------
@@ -1033,6 +1036,161 @@ threshold, and SLVT is allowed on at most 25% of the cells. The macro timing
 rests on a typical-only model (218 ps clock to output, 50 ps setup and hold),
 so figures on macro paths are estimates.
 
+Spare cells
+-----------
+
+From release 2.0 the band carries spare cells, so that a late functional fix
+can be made in metal only. The revision 2 change, which release 1.1 had to add
+as 57 new cells on all layers, is our sample of what such a fix needs: 4 scan
+flops, 12 NOR2, 10 buffers, 9 OR2, 4 AO22, 4 AO21, 4 inverters, 3 AND2, 2 NAND3,
+2 AND4, one each of AND3, NAND2 and NOR3. Every one of those functions can be
+built from seven kinds of cell, and the sample maps onto 66 of them:
+
+.. list-table:: The revision 2 sample on spare kinds
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Function
+     - Built from
+     - Spares
+   * - OR2, AND2, AO21
+     - AO21 (OR2 with both AND inputs joined, AND2 with the OR input tied low)
+     - 16 AO21
+   * - NAND3
+     - AO21 as AND2, then NAND2
+     - 2 AO21, 2 NAND2
+   * - AND4
+     - NOR2 of two NAND2
+     - 4 NAND2, 2 NOR2
+   * - AND3
+     - NOR2 of a NAND2 and an inverter
+     - 1 NAND2, 1 INV, 1 NOR2
+   * - NOR3
+     - NOR2 of an AO21 as OR2 and the third input
+     - 1 AO21, 1 NOR2
+   * - NOR2, NAND2, AO22, INV, BUF, scan flop
+     - the same kind
+     - 12 NOR2, 1 NAND2, 4 AO22, 4 INV, 10 BUFx2, 4 SDFHx1
+
+That is 19 AO21, 16 NOR2, 8 NAND2, 5 INV, 10 BUFx2, 4 AO22 and 4 scan flops.
+A cluster holds them in about that ratio:
+
+.. list-table:: Spare cluster
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Cell (RVT)
+     - Count
+     - Use
+   * - AO21x1
+     - 4
+     - and-or, OR2, AND2
+   * - NOR2x1
+     - 4
+     - NOR, OR trees, set and clear terms
+   * - AO22x1
+     - 2
+     - mux, and-or of two terms
+   * - NAND2x1
+     - 2
+     - NAND, AND trees
+   * - INVx1
+     - 2
+     - polarity
+   * - BUFx2
+     - 2
+     - taps of a long or loaded net
+   * - SDFHx1
+     - 1
+     - a new register, on a scan flop like every other register
+   * - TIELOx1
+     - 2
+     - tie-off of the cluster's inputs
+
+A cluster is 6.75 um of row and 1.82 um2. Its 17 logic cells hang on the two
+tie cells: every input, the scan flop's D, SI and SE included, is tied low,
+and every output is left open. The 39 tied inputs are shared between the two
+tie cells, about 20 pins and 11 fF each. A tie cell has no timing arc and no
+capacitance limit, so the tie nets are neither timed nor repaired.
+
+The clusters stand on two grids. The first covers the whole band: the core
+width (157.0 um) and the band's rows (y = 88.29 to 180.63 um, 92.3 um) are cut
+into 8 x 5 tiles of 19.6 x 18.5 um, with a cluster at the centre of each
+tile. No point of a tile is more than 9.8 + 9.2 = 19.0 um (Manhattan) from its
+centre. The second grid puts a cluster on each tile corner inside the box that
+holds the middle 80% of the CSR and APB bridge cells (10th to 90th percentile
+in x and in y), because that is where the register map, the interrupt logic
+and the status bits sit, and where every cell of the sample landed. The box
+is found on the placed design, so the count of the second grid follows the
+placement. In the release 2.0 layout it holds 10 clusters.
+
+.. list-table:: Spare counts in the release 2.0 layout (50 clusters)
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Kind
+     - Cells
+   * - AO21, NOR2 (200 each)
+     - 400
+   * - AO22, NAND2, INV, BUFx2 (100 each)
+     - 400
+   * - scan flops
+     - 50
+   * - tie cells
+     - 100
+   * - all spare cells
+     - 950
+
+The 950 spare cells are about 1.5% of the block's standard cells and 91 um2,
+about 1% of the cell area. A cluster's cells go on free sites next to its
+point once the cells are placed, so they spread a few microns around it. Two
+distances are planned, both Manhattan between cell origins:
+
+* every register of the band has a spare of every kind within 30 um,
+* every register has spares for the whole revision 2 sample (the 66 cells
+  above) within 60 um. Around the CSR registers the two grids together put
+  about twice as many clusters in reach, and at the band's corners about half.
+
+Each spare flop's clock pin is joined to the ungated clock root before the
+tree is built. Many registers already hang there (valid bits, registers with
+a reset and every clock gate), so the tree
+builder balances the 50 spare flops with their neighbours at register depth.
+Their cost is 50 more sinks among about 12,200 (0.4%), about 0.6 fF of pin
+each, well under 1% of the tree's switched capacitance, and no skew, which the
+clock report of the routed layout measures with the spares among the
+unscheduled sinks. Fixes then clock a spare flop as follows:
+
+* a register on the ungated tree needs no clock edit,
+* a register behind a clock gate moves the flop's clock pin onto that gate's
+  output net, the gate's leaf, which adds one sink and a few picoseconds to
+  that leaf,
+* a register of a scheduled group moves the clock pin onto the group's branch
+  net beside its registers. A late branch (the BIP-8 word parity) may then
+  pass the 350 ps limit, so the fix's own run measures insertion, and the
+  release 2.0 layout's worst insertion gives the reserve,
+* a register on ``pclk`` (the APB bridge) moves the clock pin onto the nearest
+  ``pclk`` leaf.
+
+The other choice, clock pins tied off and joined to the nearest leaf by a
+later fix, saves that small clock power but leaves even an ungated register
+unbalanced on its leaf, so it was not taken.
+
+The spare flops stay off the scan chains, with SI and SE tied. A fix that
+uses one either leaves it unscanned, which its run record lists, or stitches it
+in metal between two neighbours on a chain (SI from one QN, its QN to the next
+SI, SE to the scan enable net). The chain then gains one flop and one
+inversion, which the scan shift simulation measures.
+
+Spares are placed by their own stage before the tree, named ``spare_*``, fixed,
+and marked so that timing repair, resizing and hold repair leave them and
+their tie nets alone. Filler cells fill around them. They count as standard
+cells in every share: in the cell area under the hold-buffer share and in the
+cell count under the SLVT share (they are RVT). An unused spare is never a
+hold buffer, but a spare buffer that a later fix uses for hold counts as one
+in that fix's share. A project check on the final layout gives, for every
+register, the distance to the nearest spare of each kind and the reach of the
+sample against the two planned distances.
+
 Targets and where they are checked
 ==================================
 
@@ -1057,6 +1215,11 @@ Targets and where they are checked
    * - utilization 48% of rows outside halos, pin sides, orientations, layers,
        chains
      - the CI floorplan check
+   * - outline, pins and pin order exactly those of release 1.0
+     - sign-off's frozen check against the release 1.0 layout built from its tag
+   * - a spare of every kind within 30 um, and the revision 2 sample within
+       60 um, of every register
+     - a project script on the routed design
    * - one payload word per cycle
      - the testbench workload run
    * - latency 6 cycles, every word exactly once
