@@ -172,8 +172,23 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 # Every stage from the netlist to GDS and the views, the own checks, then the
 # full sign-off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views own-checks
+signoff: views own-checks release-1.0-layout
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
+
+# Release 1.0's final layout, built from its commit in a folder of its own, for
+# sign-off's frozen check of outline, pins and pin order (tag release-1.0)
+RELEASE_1_0 = c8b9c6106a1e11d715fb254442db5e2c0979cad1
+RELEASE_1_0_DIR = $(BUILD_DIR)/release-1.0
+
+.PHONY: release-1.0-layout
+release-1.0-layout: $(RELEASE_1_0_DIR)/dfr_top.def
+
+$(RELEASE_1_0_DIR)/dfr_top.def:
+	rm -rf $(RELEASE_1_0_DIR) && mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src final NUM_CORES=$(NUM_CORES) > $(RELEASE_1_0_DIR)/build.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
+	cp $(RELEASE_1_0_DIR)/src/build/layout/final/dfr_top.def $@
 
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path

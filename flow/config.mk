@@ -27,9 +27,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline is derived in outline.tcl from the synthesized cell area.
+# The die is release 1.0's, whose cell area at 48% of the band's rows gave it.
+# outline.tcl holds it and reports the utilization that the netlist now gets.
+export FLOORPLAN_DIE_UM = 161.298 268.920
 export FLOORPLAN_ROW_UTILIZATION = 0.48
-export FLOORPLAN_WIDTH_TO_HEIGHT = 0.6
 export FLOORPLAN_MARGIN = 2.16
 export FLOORPLAN_MIN_CHANNEL = 4.0
 export MACRO_ROWS_HALO_X = 2

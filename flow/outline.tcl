@@ -1,4 +1,4 @@
-# Die and core from the synthesized cell area
+# Die and core, and the row utilization they give
 
 source $::env(FLOW_DIR)/dont_use.tcl
 
@@ -24,42 +24,35 @@ if {$macro_count != 16} {
 }
 
 set utilization $::env(FLOORPLAN_ROW_UTILIZATION)
-set aspect $::env(FLOORPLAN_WIDTH_TO_HEIGHT)
 set margin $::env(FLOORPLAN_MARGIN)
 set halo $::env(MACRO_ROWS_HALO_Y)
 set row_height 0.27
 set site_width 0.054
 
-# Rows outside the halos lie only in the band between the banks, because the banks
-# span the core and their channels are blocked. Solve
-#   (aspect * H - 2 margin) * (H - fixed) = cell area / utilization
-# for the die height H.
-set fixed [expr {2 * $margin + 2 * $macro_height + 2 * $halo}]
-set rows_needed [expr {$cell_area / $utilization}]
-set b [expr {$aspect * $fixed + 2 * $margin}]
-set c [expr {2 * $margin * $fixed - $rows_needed}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {$aspect * $die_height - 2 * $margin}]
+# Held outline
+# The die is release 1.0's, derived then from its cell area so that cells fill
+# 48% of the rows outside the halos. The chip's floorplan places sixteen blocks
+# of it, so a grown netlist fills the band a little more instead.
+lassign $::env(FLOORPLAN_DIE_UM) die_width die_height
+set sites [expr {round(($die_width - 2 * $margin) / $site_width)}]
+set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $margin - $die_width) > 0.0005 || abs($core_height + 2 * $margin - $die_height) > 0.0005} {
+  utl::error FLW 903 "die $die_width x $die_height um is not a whole number of sites and rows"
+}
+
+# The north bank is mirrored, so its M4 pins sit on tracks (pitch 0.048, offset 0.012)
+# only when the core top lies 0.072 um above a multiple of 0.048.
+if {(round(($margin + $core_height) * 1000) - 72) % 48 != 0} {
+  utl::error FLW 904 "core top [expr {$margin + $core_height}] um puts the north bank's pins off the M4 tracks"
+}
 
 # A bank of eight macros and four pin channels must fit across the core.
 set bank_width [expr {8 * $macro_width + 4 * $::env(FLOORPLAN_MIN_CHANNEL)}]
 if {$core_width < $bank_width} {
-  utl::warn FLW 902 [format "cells need a %.1f um core, the banks %.1f um: the banks set the width" \
-    $core_width $bank_width]
-  set core_width $bank_width
-  set die_height [expr {($core_width + 2 * $margin) / $aspect}]
+  utl::error FLW 902 [format "the banks need a %.1f um core, the die gives %.1f um" $bank_width $core_width]
 }
-
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-
-# The north bank is mirrored, so its M4 pins sit on tracks (pitch 0.048, offset 0.012)
-# only when the core top lies 0.072 um above a multiple of 0.048.
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
-while {(round(($margin + $rows * $row_height) * 1000) - 72) % 48 != 0} {
-  incr rows
-}
-set core_height [expr {$rows * $row_height}]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -76,5 +69,6 @@ puts $report [format "core_um %.3f x %.3f" $core_width $core_height]
 puts $report [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $report [format "band_row_area_um2 %.1f" $band_rows]
 puts $report [format "row_utilization_pct %.1f" [expr {100 * $cell_area / $band_rows}]]
+puts $report [format "planned_utilization_pct %.1f" [expr {100 * $utilization}]]
 close $report
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA), cells [format %.1f $cell_area] um2"

@@ -1,4 +1,4 @@
-# Bangkok-DFR sign-off: flat, one level, release 1.0
+# Bangkok-DFR sign-off: flat, one level
 include = ["signoff/dfr.limits.toml", "signoff/dfr_block.toml"]
 design = "design.json"
 
@@ -6,3 +6,10 @@ design = "design.json"
 synth = "build/synth/dfr_top.v"
 def = "build/layout/final/dfr_top.def"
 gds = "build/layout/final/dfr_top.gds"
+
+# The chip's floorplan places sixteen of these blocks, so outline, pins and pin
+# order are held to release 1.0's layout, built from its commit.
+[frozen]
+start = "build/release-1.0/dfr_top.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the chip floorplan places sixteen blocks of the release 1.0 outline and pins"
