@@ -33,7 +33,7 @@ FLOW_SETTINGS = $(NUM_CORES)
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/scan_swap.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/flow.mk
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.stamp flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS = $(LAYOUT_DIR)/place.stamp flow/config_post_place.mk tools/cts.mk \
+CTS_INPUTS = $(LAYOUT_DIR)/place.stamp flow/config_post_place.mk tools/cts.mk flow/spare_cells.tcl \
   $(sort $(wildcard flow/*cts*.tcl flow/route*.tcl))
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.stamp
 ECO_INPUTS = $(LAYOUT_DIR)/route.stamp $(sort $(wildcard flow/eco*.tcl))
@@ -109,6 +109,22 @@ own-checks: $(LAYOUT_DIR)/final.done xcheck
 	  CLOCK_REPORT_OUT=$(abspath $(CHECKS_DIR))/clock.txt openroad -no_splash -exit scripts/clock_report.tcl
 	$(PYTHON) scripts/cell_shares.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/shares.txt
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan --out $(CHECKS_DIR)/scan.txt
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(CHECKS_DIR)/spares.txt
+
+# The spare check on a copy of the final layout without the spares of one
+# region (the middle of the band, about two tiles wide), where it must fail.
+SPARE_GAP_BOX = 50,115,110,155
+
+.PHONY: check-spares-bad
+check-spares-bad: $(LAYOUT_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)/spares_bad
+	$(PYTHON) scripts/drop_spares.py --def $(FINAL_DEF) --box $(SPARE_GAP_BOX) --out $(CHECKS_DIR)/spares_bad/dfr_top.def
+	if $(PYTHON) scripts/check_spares.py --def $(CHECKS_DIR)/spares_bad/dfr_top.def \
+	  --report $(CHECKS_DIR)/spares_bad/report.txt; then \
+	  echo "check_spares passed a layout with a region of spares removed"; exit 1; \
+	fi
+	grep -q "^check_spares: FAIL, registers farther" $(CHECKS_DIR)/spares_bad/report.txt
+	@echo "check_spares failed on the layout with a gap, as it should"
 
 # Hand-off tables from the final layout: the offset table and pin positions
 # (committed under doc/, named after RUN), and port timing by mode and corner

@@ -79,3 +79,6 @@ foreach pin $macro_clock_pins {
   disconnect_pin $net $pin
 }
 puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# Spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]

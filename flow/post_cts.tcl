@@ -3,6 +3,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare flops
+# They are clocked sinks now, so repair may leave them alone like the other spares.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Port side of the mux
 # The tree builder buffers clk_core to the mux's two clock inputs, a run of a
 # few microns, at the cost of two buffer levels. Those buffers are taken out.

@@ -116,6 +116,8 @@ def measure(def_path, lef_paths, hold_prefixes):
     hold_area = 0.0
     hold_count = 0
     hold_by_prefix = {prefix: 0 for prefix in hold_prefixes}
+    spare_count = 0
+    spare_area = 0.0
     for component in components:
         master = component["master"]
         width, height = sizes[master]["size"]
@@ -137,6 +139,11 @@ def measure(def_path, lef_paths, hold_prefixes):
         site_height = site_height or height
         if master.endswith("_SL"):
             slvt_count += 1
+        # Spares are standard cells in both shares and never hold buffers.
+        if component["name"].startswith("spare_"):
+            spare_count += 1
+            spare_area += area
+            continue
         prefix = next((prefix for prefix in hold_prefixes if component["name"].startswith(prefix)), None)
         if prefix is not None and master.startswith("BUF"):
             hold_area += area
@@ -161,6 +168,8 @@ def measure(def_path, lef_paths, hold_prefixes):
         "hold_buffers": hold_count,
         "hold_area_um2": hold_area,
         "hold_area_pct": 100.0 * hold_area / cell_area,
+        "spare_cells": spare_count,
+        "spare_area_um2": spare_area,
         "slvt_cells": slvt_count,
         "slvt_pct": 100.0 * slvt_count / cell_count,
         "row_area_um2": row_area,
@@ -194,11 +203,12 @@ def main():
 
     checks = [
         ("hold_area", figures["hold_area_pct"] < args.hold_limit,
-         "hold buffers %d (%s*), %.1f um2, %.2f%% of standard-cell area %.1f um2, limit under %g%%"
+         "hold buffers %d (%s*), %.1f um2, %.2f%% of standard-cell area %.1f um2 (%d spare cells, %.1f um2, "
+         "included), limit under %g%%"
          % (figures["hold_buffers"], "*, ".join(prefixes), figures["hold_area_um2"], figures["hold_area_pct"],
-            figures["cell_area_um2"], args.hold_limit)),
+            figures["cell_area_um2"], figures["spare_cells"], figures["spare_area_um2"], args.hold_limit)),
         ("slvt", figures["slvt_pct"] <= args.slvt_limit,
-         "SLVT cells %d of %d, %.2f%%, limit %g%%"
+         "SLVT cells %d of %d (spare cells included), %.2f%%, limit %g%%"
          % (figures["slvt_cells"], figures["cells"], figures["slvt_pct"], args.slvt_limit)),
         ("utilization", figures["utilization_pct"] <= args.utilization_limit,
          "utilization %.1f%% of %.1f um2 of rows outside macro halos and blockages, limit %g%%"

@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import heapq
 import re
 import sys
 
@@ -20,6 +21,10 @@ SPARE_KINDS = [
 ]
 TIE_PREFIX = "TIE"
 REGISTER_PREFIXES = ("DFF", "SDF")
+
+# The revision 2 change (57 cells) mapped onto the spare kinds: OR2, AND2 and
+# NAND3 use an AO21, AND3, AND4 and NOR3 a few NAND2, NOR2 and INV.
+REVISION_2_SAMPLE = "ao21=19,nor2=16,nand2=8,inv=5,buf=10,ao22=4,scan_flop=4"
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 
 
@@ -137,7 +142,60 @@ def nearest(sorted_spares, xs, x, y):
     return best
 
 
-def check(def_path, distance_um):
+def kth_nearest(sorted_spares, xs, x, y, count):
+    # The same walk, keeping the count nearest in a heap of negated distances.
+    best = []
+    right = bisect.bisect_left(xs, x)
+    left = right - 1
+    while left >= 0 or right < len(xs):
+        if right < len(xs) and (left < 0 or xs[right] - x <= x - xs[left]):
+            spare_x, spare_y = sorted_spares[right]
+            right += 1
+        else:
+            spare_x, spare_y = sorted_spares[left]
+            left -= 1
+        gap = abs(spare_x - x)
+        if len(best) == count and gap >= -best[0]:
+            break
+        distance = gap + abs(spare_y - y)
+        if len(best) < count:
+            heapq.heappush(best, -distance)
+        elif distance < -best[0]:
+            heapq.heapreplace(best, -distance)
+    return -best[0] if len(best) == count else None
+
+
+def parse_sample(text):
+    sample = {}
+    for item in text.split(","):
+        kind, _, count = item.partition("=")
+        if kind not in dict(SPARE_KINDS) or not count.isdigit() or int(count) < 1:
+            raise CheckError("cannot read the sample item %r" % item)
+        sample[kind] = int(count)
+    return sample
+
+
+def sample_reach(registers, spares, sample, units, limit_um, lines):
+    """The distance within which every kind has the sample's count of spares, worst over the registers."""
+    worst = (-1, None, 0, 0)
+    over = 0
+    for name, (x, y) in registers:
+        reach = 0
+        for kind, count in sample.items():
+            found = kth_nearest(spares[kind], [spare_x for spare_x, _ in spares[kind]], x, y, count) \
+                if len(spares[kind]) >= count else None
+            if found is None:
+                raise CheckError("only %d spares of kind %s, the sample needs %d" % (len(spares[kind]), kind, count),
+                                 lines)
+            reach = max(reach, found)
+        if reach > limit_um * units:
+            over += 1
+        if reach > worst[0]:
+            worst = (reach, name, x, y)
+    return worst, over
+
+
+def check(def_path, distance_um, sample=None, sample_distance_um=None):
     lines = []
     units, components = read_components(def_path)
     registers, spares, counts = sort_registers_and_spares(components)
@@ -177,7 +235,20 @@ def check(def_path, distance_um):
     if failing:
         raise CheckError("registers farther than %g um from a spare: %s" % (
             distance_um, ", ".join("%s %d" % (kind, over) for kind, over in failing.items())), lines)
-    lines.append("check_spares: PASS, every register is within %g um of a spare of each kind" % distance_um)
+
+    if sample:
+        # The xs lists above were built per kind on sorted spares, which stay sorted.
+        (found, name, x, y), over = sample_reach(registers, spares, sample, units, sample_distance_um, lines)
+        lines.append("sample %s  worst reach %.1f um at %s (%.1f, %.1f)  planned %g um  over %d"
+                     % (",".join("%s=%d" % item for item in sample.items()), found / units, name, x / units,
+                        y / units, sample_distance_um, over))
+        if over:
+            raise CheckError("%d registers have no spares for the sample within %g um" % (over, sample_distance_um),
+                             lines)
+        lines.append("check_spares: PASS, every register is within %g um of a spare of each kind and within %g um "
+                     "of spares for the sample" % (distance_um, sample_distance_um))
+    else:
+        lines.append("check_spares: PASS, every register is within %g um of a spare of each kind" % distance_um)
     return lines
 
 
@@ -186,11 +257,17 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--distance", type=float, default=30.0,
                         help="planned Manhattan distance in um from a register to a spare of each kind")
+    parser.add_argument("--sample", default=REVISION_2_SAMPLE,
+                        help="spares by kind that one fix needs (kind=count,...), default the revision 2 change; "
+                             "'none' leaves this part out")
+    parser.add_argument("--sample-distance", type=float, default=60.0,
+                        help="planned Manhattan distance in um from a register within which the sample's spares lie")
     parser.add_argument("--report", help="file for a copy of the printed report")
     args = parser.parse_args()
 
     try:
-        lines = check(args.def_path, args.distance)
+        sample = None if args.sample == "none" else parse_sample(args.sample)
+        lines = check(args.def_path, args.distance, sample, args.sample_distance)
         status = 0
     except CheckError as error:
         lines = (error.args[1] if len(error.args) > 1 else []) + ["check_spares: FAIL, " + error.args[0]]

@@ -114,7 +114,9 @@ def trace_chains(instances, assigns, chains):
             inversions += 1
             net = outputs[name]
         traced.append({"flops": flops, "inversions": inversions})
-    return traced, set(outputs)
+    # Spare flops stay off the chains, with SI and SE tied, until a fix uses one.
+    spares = {name for name in outputs if name.lstrip("\\").startswith("spare_")}
+    return traced, set(outputs) - spares, spares
 
 
 def kit_models(netlist_cells, flow_home, out_path):
@@ -210,7 +212,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         ports, instances, assigns = read_netlist(args.netlist, args.top)
-        traced, scan_flops = trace_chains(instances, assigns, args.chains)
+        traced, scan_flops, spare_flops = trace_chains(instances, assigns, args.chains)
     except (ChainError, OSError) as error:
         print("scan_shift_sim: FAIL, %s" % error)
         return 2
@@ -296,9 +298,10 @@ def main():
     print("%s every scan flop on a chain: %d of %d chained" % ("PASS" if everyone else "FAIL", len(chained),
                                                                 len(scan_flops)))
     failed += not everyone
-    lines += ["scan_flops %d" % len(scan_flops), "chained_flops %d" % len(chained), "cycles %d" % cycles,
+    lines += ["scan_flops %d" % len(scan_flops), "chained_flops %d" % len(chained),
+              "spare_flops_off_chains %d" % len(spare_flops), "cycles %d" % cycles,
               "scan_shift_sim %s" % ("fail" if failed else "pass")]
-    print("\n".join(lines[-4:]))
+    print("\n".join(lines[-5:]))
     if args.out:
         pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     return 1 if failed else 0

@@ -74,6 +74,8 @@ def in_region(line):
 def run_check(tmp_path, text, *options):
     def_file = tmp_path / "case.def"
     def_file.write_text(text)
+    if "--sample" not in options:
+        options += ("--sample", "ao21=2,scan_flop=1", "--sample-distance", "60")
     result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), *options],
                             capture_output=True, text=True, timeout=60)
     return result
@@ -160,3 +162,17 @@ def test_unreadable_file_fails(tmp_path):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert result.stdout.startswith("check_spares: FAIL, cannot read")
+
+
+def test_sample_reach(tmp_path):
+    result = run_check(tmp_path, layout(full_layout()), "--sample", "ao21=2,scan_flop=1", "--sample-distance", "60")
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"^sample ao21=2,scan_flop=1  worst reach 50\.5 um", result.stdout, re.M)
+
+    result = run_check(tmp_path, layout(full_layout()), "--sample", "ao21=2,scan_flop=1", "--sample-distance", "40")
+    assert result.returncode == 1
+    assert "have no spares for the sample within 40 um" in result.stdout
+
+    result = run_check(tmp_path, layout(full_layout()), "--sample", "ao21=17", "--sample-distance", "400")
+    assert result.returncode == 1
+    assert "only 16 spares of kind ao21, the sample needs 17" in result.stdout

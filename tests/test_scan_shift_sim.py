@@ -18,6 +18,7 @@ def test_both_chains_shift(tmp_path):
     result = simulate(tmp_path, "two_chains.v", "--chain-report", str(CASE / "scan_chains.rpt"))
     assert result.returncode == 0, result.stdout
     assert "scan_shift_sim pass" in result.stdout
+    assert "spare_flops_off_chains 1" in result.stdout
 
 
 def test_closed_gate_breaks_chain_0(tmp_path):

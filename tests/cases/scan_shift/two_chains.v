@@ -1,5 +1,6 @@
 // Two scan chains behind a clock mux, a buffered tree and a clock gate. Chain 0
-// crosses an inverter and the gate; chain 1 has a hold buffer on its link.
+// crosses an inverter and the gate; chain 1 has a hold buffer on its link. A
+// spare flop with its inputs tied stays off both.
 module dfr_top (clk_core, scan_clk, scan_mode, scan_en, din, scan_in, scan_out, dout);
   input clk_core;
   input scan_clk;
@@ -22,6 +23,7 @@ module dfr_top (clk_core, scan_clk, scan_mode, scan_en, din, scan_in, scan_out, 
   wire g0_qn;
   wire g0_held;
   wire g1_qn;
+  wire spare_tie;
 
   INVx1_ASAP7_75t_L \u_core_clock_mux._02_ (.A(scan_mode), .Y(select_n));
   OA222x2_ASAP7_75t_L \u_core_clock_mux._03_ (.A1(select_n), .A2(scan_clk), .B1(scan_mode), .B2(clk_core),
@@ -42,4 +44,7 @@ module dfr_top (clk_core, scan_clk, scan_mode, scan_en, din, scan_in, scan_out, 
   BUFx2_ASAP7_75t_L out_buffer_1 (.A(g1_qn), .Y(scan_out[1]));
 
   INVx1_ASAP7_75t_L out_invert (.A(f0_qn), .Y(dout));
+
+  TIELOx1_ASAP7_75t_R spare_c00_tie_0 (.L(spare_tie));
+  SDFHx1_ASAP7_75t_R spare_c00_sdfh_0 (.CLK(clk_a), .D(spare_tie), .SE(spare_tie), .SI(spare_tie), .QN());
 endmodule
