@@ -206,6 +206,13 @@ $(RELEASE_1_0_DIR)/dfr_top.def:
 	  || { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
 	cp $(RELEASE_1_0_DIR)/src/build/layout/final/dfr_top.def $@
 
+# Pictures under doc/: the routed layout and its spare cells
+.PHONY: pictures
+pictures: $(LAYOUT_DIR)/final.done
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_DIR)/layout_picture.log 2>&1
+	$$PYTHON_EXE scripts/spare_picture.py --def $(FINAL_DEF) --out doc/spare_cells.png --width 420
+
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path
 read-path: $(LAYOUT_DIR)/final.done
