@@ -463,6 +463,19 @@ write_db $::env(RESULTS_DIR)/4_1_scheduled.odb
 # Repair goes by placement estimates, as in the rest of the clock tree stage.
 estimate_parasitics -placement
 
+# Constraints again, against the scheduled tree
+# The port delays name the register nearest the mean arrival. Chosen before
+# the schedule, it can be one that a group then hangs early, and hold repair
+# pads every input port for the difference (an offset copy 46 ps early cost
+# about 2,600 buffers on the rx and thru_in inputs in route-08). So the SDC is
+# read again now, and a scheduled reference stops the stage.
+source $::env(CTS_SDC_FILE)
+set reference_cell [get_full_name [get_cells -of_objects [lindex [at_mean_arrival clk_core] 3]]]
+if {[dict exists $::scheduled_cells $reference_cell] || [dict exists $::macro_names $reference_cell]} {
+  utl::error FLW 951 "port budgets reference $reference_cell, a scheduled sink"
+}
+puts "Clock tree: port budgets reference $reference_cell"
+
 # Timing repair
 # Setup and hold are repaired at both corners, hold with HOLD_SLACK_MARGIN.
 repair_timing_helper
