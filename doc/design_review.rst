@@ -253,7 +253,9 @@ in ``runs/``, not here.
        groups' taps already hang on the ungated tree, which the builder
        balances at register depth with the gates' registers. The clock report
        of the routed layout counts the spare flops among the unscheduled sinks.
-     - clock report of the release 2.0 layout (``make own-checks``)
+       On route-09 they arrive at 282.3 to 309.0 ps at SS, inside the
+       registers' 281.4 to 317.4 ps, and the skew is 36.1 ps.
+     - clock report of route-09 (``make own-checks``)
    * - P2
      - "No clock edit" holds only for a register on the ungated ``clk_core``
        tree. A fix for a gated register or a ``pclk`` register needs a clock
@@ -270,7 +272,8 @@ in ``runs/``, not here.
      - medium
      - A fix that joins a scheduled group measures insertion in its own run,
        and the release 2.0 run record gives the layout's worst insertion,
-       which is the reserve such a fix has.
+       which is the reserve such a fix has (route-09: 327.7 ps, 22.3 ps
+       under the limit).
      - insertion in the clock report, per fix
    * - P4
      - A spare flop that a fix uses stays off the scan chains, so it is
@@ -291,7 +294,8 @@ in ``runs/``, not here.
      - Clusters carry 4 AO21 and 4 NOR2, the grid went from 7 x 5 to 8 x 5,
        and the claim is replaced by a measured figure: the spare check gives,
        for every register, the reach of the whole 66-cell sample, planned at
-       60 um.
+       60 um (route-09: 52.6 um at most, 22.5 to 27.2 um at the relearn
+       registers).
      - ``scripts/check_spares.py`` on the final layout
    * - P6
      - A metal-only hold fix has only spare BUFx2 as delay cells, so "spares

@@ -13,20 +13,48 @@ connect it. Ports, budgets and registers are in the interface document
 Releases
 ========
 
-Release 1.1 is revision 2 of the design. It adds the MFAS re-learn status and
-interrupt of each slice and reads revision 2 in ``ID`` (the interface
-document's Revisions section). It was made as an ECO on the routed layout of
-release 1.0, which adds 57 cells and moves none, so the outline, the pins and
-their order, the supply straps and the place of every release 1.0 cell are the
-same in both releases. The new cells sit in the CSR area of the band
-(``doc/eco_cells.png``). The figures in these notes come from the release 1.0
-layout (run route-06). Where release 1.1 differs, the difference is given. The
-ECO changes no port path: in the ECO layout (run eco-01) the mean clock arrival
-of the registers, the port register spread, the hold-buffer share and the IR
-drop are within 0.1 ps or 0.1 point of the release 1.0 figures, and its views
-passed the same check (run views-03). The software change to expect is the
-``ID`` value, ``0x0DF4_0202`` against ``0x0DF4_0201``, and the scan change is
-chain 6, which is four flops longer (Scan below).
+Release 2.0 is revision 2 of the design rebuilt from its RTL, with spare
+cells for metal-only fixes. Its outline, pins and pin order are exactly those
+of release 1.0 (sign-off's frozen check against the release 1.0 layout built
+from its commit), so it drops into the same place in the chip floorplan as
+the earlier releases. Revision 2 adds the MFAS re-learn status and interrupt
+of each slice and reads ``0x0DF4_0202`` in ``ID`` (the interface document's
+Revisions section). Release 1.1 carried the same function as an ECO on the
+release 1.0 layout. The figures in these notes come from the release 2.0
+layout (run route-09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Release
+     - Commit
+     - Contents
+   * - 1.0
+     - c8b9c61
+     - revision 1, layout route-06
+   * - 1.1
+     - f0a87ea
+     - revision 2 as an ECO on route-06 (57 cells added on all layers)
+   * - 2.0
+     - see README
+     - revision 2 from its RTL, 950 spare cells, layout route-09
+
+Each release rebuilds from its own commit with ``make signoff`` (the README
+gives the commands). The chip-level changes from 1.0 to 2.0 are the ``ID``
+value, the scan chain lengths (Scan below) and the port timing figures below,
+which moved by a few picoseconds.
+
+Spare cells
+-----------
+
+The band holds 50 clusters of spare cells (``doc/spare_cells.png``): 200
+AO21, 200 NOR2, 100 each of AO22, NAND2, INV and BUFx2, 50 scan flops and 100
+tie cells, named ``spare_*``. Their inputs are tied low and their outputs
+open, so they do nothing until a fix connects them in metal. The spare flops
+are clocked by the core tree and stay off the scan chains. Every register of
+the band has a spare of every kind within 19.3 um, and spares for a change the
+size of revision 2 within 52.6 um (specification, section Spare cells).
 
 Clocks
 ======
@@ -65,7 +93,7 @@ The port budgets count from the mean clock arrival at the block's registers, so
 the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
 figures below. Arrival is the insertion delay from the pin to the register's
 clock pin, midway between the early and late arrival with the 5% derate. The
-figures come from the routed layout of run route-06 with its extracted
+figures come from the routed layout of run route-09 with its extracted
 parasitics (``make port-report``), one corner per session.
 
 .. list-table::
@@ -77,24 +105,24 @@ parasitics (``make port-report``), one corner per session.
      - TT
      - FF
    * - ``clk_core``, every register
-     - 275.4
-     - 210.6
-     - 175.4
-   * - ``clk_core``, the 2,239 port registers
-     - 277.2
-     - 211.8
-     - 176.4
+     - 270.7
+     - 205.3
+     - 169.7
+   * - ``clk_core``, the 2,236 port registers
+     - 272.6
+     - 206.6
+     - 170.7
    * - ``clk_core`` port registers, earliest to latest
-     - 263.9 to 298.6
-     - 201.6 to 226.6
-     - 167.8 to 187.8
+     - 260.7 to 293.5
+     - 198.8 to 220.3
+     - 165.1 to 180.9
    * - ``pclk``, the 87 APB port registers
-     - 232.0
-     - 173.9
-     - 141.6
+     - 240.5
+     - 178.8
+     - 144.7
 
 In shift mode ``scan_clk`` reaches the registers through the same tree after
-the clock muxes, at a mean of 451.0 ps (SS) and 268.5 ps (FF) over the 7,638
+the clock muxes, at a mean of 456.5 ps (SS) and 272.4 ps (FF) over the 7,692
 registers that the timer reaches. It does not time registers behind a clock
 gate whose test enable is held at 1, so those are left out of these two
 figures. Sign-off times them.
@@ -196,7 +224,7 @@ external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
 an input it is how much earlier than the budget's minimum the neighbor's data
 may change. For an output it is the hold requirement that the neighbor's
 register may have beyond a minimum delay of 0. The figures come from run
-route-06 (``make port-report``). In shift mode every port is timed on
+route-09 (``make port-report``). In shift mode every port is timed on
 ``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
 behind clock gates, as above.
 
@@ -210,61 +238,62 @@ behind clock gates, as above.
      - shift, SS
      - shift, FF
    * - ``rx_data``, ``rx_valid``
-     - 73.1
-     - 23.1
-     - 45.0
-     - 7.0
+     - 78.3
+     - 25.3
+     - 85.1
+     - 21.7
    * - ``thru_in``
-     - 74.9
-     - 22.7
-     - 46.8
-     - 5.9
+     - 97.2
+     - 32.4
+     - 81.2
+     - 17.3
    * - APB inputs
-     - 52.2
-     - 12.1
-     - 54.2
-     - 27.9
+     - 54.5
+     - 12.8
+     - 113.3
+     - 53.0
    * - ``scan_in``
-     - 47.9
-     - 22.4
-     - 19.8
-     - 5.6
+     - 48.9
+     - 22.3
+     - 32.9
+     - 7.2
    * - ``pl_*``
-     - 114.6
-     - 49.0
-     - 122.1
-     - 54.4
+     - 111.7
+     - 49.1
+     - 105.3
+     - 51.6
    * - ``thru_out``
-     - 138.7
-     - 75.0
-     - 146.2
-     - 80.5
+     - 147.4
+     - 82.1
+     - 141.0
+     - 84.7
    * - ``bwd_*``
-     - 122.2
-     - 51.5
-     - 129.6
-     - 57.0
+     - 121.3
+     - 53.7
+     - 115.0
+     - 56.3
    * - APB outputs and ``irq``
-     - 132.9
-     - 67.5
-     - 127.5
-     - 55.4
-   * - ``scan_out``
-     - 127.8
-     - 66.1
      - 138.2
-     - 71.6
+     - 66.6
+     - 106.8
+     - 48.0
+   * - ``scan_out``
+     - 119.5
+     - 62.9
+     - 113.2
+     - 63.7
 
 Hold buffers
 ------------
 
-Hold buffers take 8.30% of the standard-cell area on run route-06, under the
-10% target: 9,489 buffers with 764.1 um2 of the 9,207.8 um2 of standard cells.
+Hold buffers take 8.19% of the standard-cell area on run route-09, under the
+10% target: 9,351 buffers with 758.1 um2 of the 9,256.5 um2 of standard cells.
 They are counted by instance in the final DEF. A hold buffer is a buffer that
-the hold repair inserted in the clock tree stage or in the ECO (instance names
-``hold*``), or one of the ECO's delay buffers on the APB scan clock
-(``scan_clock_delay*``). The area of every standard cell counts, fill, decap
-and tap cells aside (``scripts/cell_shares.py``).
+the hold repair inserted in the clock tree stage or in the ECO stage
+(instance names ``hold*``), or one of the ECO stage's delay buffers on the APB
+scan clock (``scan_clock_delay*``). The area of every standard cell counts,
+the 950 spare cells (91.1 um2) included, and fill, decap and tap cells aside
+(``scripts/cell_shares.py``). A spare is never counted as a hold buffer.
 
 Power
 -----
@@ -277,8 +306,8 @@ The chip's M9 or bump grid should land on every strap.
 
 The block's share of the IR limit is 3% of the supply per rail, measured from
 those straps as ideal sources with 4 mW in each macro and the workload's
-activity. Sign-off measured 1.76% on ``VDD`` and 1.68% on ``VSS`` on run route-06
-(run signoff-06). Because the drops of the levels add, the chip's own grid
+activity. Sign-off measured 1.57% on ``VDD`` and 1.67% on ``VSS`` on run route-09
+(run signoff-08). Because the drops of the levels add, the chip's own grid
 drop up to the straps must fit in the chip's total budget less these 3%.
 
 Hand-off views
@@ -334,9 +363,9 @@ of every port delay, so they stand alone.
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
 and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
-results are in the run records views-01 and views-02 (release 1.0). The views
-of release 1.1 come from the ECO layout (``make eco-views``) and passed the same
-check (``make eco-check-views``, run views-03, recorded in ``runs/eco-01.rst``).
+results for release 2.0 are in run views-04 (``runs/route-09.rst``): LEF pins
+exact, Liberty arcs within 3.7 ps (SS), 2.6 ps (TT) and 2.3 ps (FF) of
+OpenSTA, both SDCs clean.
 
 Scan
 ====
@@ -350,36 +379,28 @@ are not on the chains. The chain order comes with the stitched netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 18 38
+   :widths: 30 24 46
 
    * - Chain
-     - Flops, release 1.0
-     - Flops, release 1.1
+     - Flops
      - Data at ``scan_out``
-   * - 0 to 5, 7, 9 to 13
-     - 803 each
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
      - 803 each
      - inverted
-   * - 6
-     - 803
-     - 807
-     - inverted
-   * - 8 and 14
-     - 804 each
+   * - 2, 5, 8, 11, 13, 14
      - 804 each
      - as shifted in
    * - 15 (APB domain)
      - 95
-     - 95
      - inverted
 
-Chain lengths are those of run route-06 (release 1.0, the same as route-04)
-and eco-01 (release 1.1), measured by the scan shift simulation of the routed
-netlist (``scripts/scan_shift_sim.py``), which pushes a pattern through every
-chain in 868 and 871 ``scan_clk`` cycles. Release 1.1 puts its four new
-registers into chain 6, each just ahead of the ``INT_STATUS`` register of its
-slice. In release 1.0 the lengths follow the stitching by location and can
-move by a flop or two between layouts.
+Chain lengths are those of run route-09, measured by the scan shift
+simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
+a pattern through every chain in 868 ``scan_clk`` cycles. The lengths follow
+the stitching by location, so they move by a flop between layouts, and a
+chain of odd length inverts. In release 1.0 chains 8 and 14 held 804 flops
+and the others 803, and release 1.1 added four to chain 6 (807). The 50 spare
+flops are on no chain until a fix uses one.
 
 A test runs in this order:
 
@@ -387,8 +408,8 @@ A test runs in this order:
    select ``scan_clk``, and both internal resets are held inactive, so the
    reset pins may be left as they are.
 2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
-   cycles in release 1.0 and 807 in release 1.1, with ``scan_in`` driven and ``scan_out`` sampled within the 4 ns
-   budgets on ``scan_clk``.
+   cycles in release 2.0, with ``scan_in`` driven and ``scan_out`` sampled
+   within the 4 ns budgets on ``scan_clk``.
 3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
 4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert
    both resets, because the flops and the macros hold test data.

@@ -946,8 +946,9 @@ same cycle or overlap in time, with what is seen.
 Revisions
 =========
 
-Release 1.0 is revision 1. Revision 2 adds the MFAS re-learn status and
-interrupt of each slice, and software can tell the two apart by ``ID[7:0]``.
+Release 1.0 is revision 1, and releases 1.1 and 2.0 are revision 2. Revision
+2 adds the MFAS re-learn status and interrupt of each slice, and software can
+tell the two apart by ``ID[7:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -968,9 +969,7 @@ interrupt of each slice, and software can tell the two apart by ``ID[7:0]``.
    * - ``INT_ENABLE[23:20]``
      - read 0, writes ignored
      - enables for ``INT_STATUS[23:20]``
-   * - scan chain 6 (``scan_in[6]`` to ``scan_out[6]``)
-     - 803 flops
-     - 807 flops, with the four new registers (``relearn_last``)
 
 Every other port, register, field, cycle and reset behaviour is the same in
-both revisions. The integration notes give the chain lengths.
+both revisions. The scan chain lengths differ by release, because the chains
+are stitched by location, and the integration notes give them.

@@ -19,9 +19,10 @@ at 1.125 GHz at SS (0.63 V, 100 C). It has about 50,000 cells and 16 SRAM macros
 The words arrive at up to one per cycle with any valid pattern, which is 576 Gb/s
 against the 421 Gb/s that OTUC4 needs, so the block never stalls its neighbor.
 
-This document describes revision 2 of the block. Revision 1 is release 1.0, and
-revision 2 adds a status bit and an interrupt for each slice's MFAS re-learn. The
-interface document lists every difference under Revisions.
+This document describes revision 2 of the block, which releases 1.1 and 2.0
+carry. Revision 1 is release 1.0, and revision 2 adds a status bit and an
+interrupt for each slice's MFAS re-learn. The interface document lists every
+difference under Revisions.
 
 This document is what the RTL, the Python reference model and the testbench are
 verified against. The ports, their timing and the register map are in the
@@ -1216,7 +1217,7 @@ Targets and where they are checked
        chains
      - the CI floorplan check
    * - outline, pins and pin order exactly those of release 1.0
-     - sign-off's frozen check against the release 1.0 layout built from its tag
+     - sign-off's frozen check against the release 1.0 layout built from its commit
    * - a spare of every kind within 30 um, and the revision 2 sample within
        60 um, of every register
      - a project script on the routed design

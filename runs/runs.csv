@@ -37,3 +37,8 @@ views-03,2026-12-21 a1971a0,views,,,,,,,,hand-off views of eco-01; LEF 2341 pins
 signoff-eco-01,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,signoff run signoff/dfr_revision2.toml --record on eco-01 (patch before the review's bench checks): SIGNOFF PASS (29 checks; 4 not applicable plus record); frozen: 57 added 0 removed 0 resized 0 moved 122 nets rerouted; drop VDD 1.76% VSS 1.68%; mutants 30/30 and 20/20
 signoff-07,2026-12-21 62ed15a,signoff,58.3,0.0,2.8,,0,9214.0,63817,make signoff --record from a clean checkout: release 1.0 rebuilt (route-06 again; SIGNOFF PASS dfr 28 checks; every figure equal to signoff-06) then the ECO (eco-01 again) and its sign-off SIGNOFF PASS dfr_revision2 (29 checks); figures in this row are revision 2's; 84 minutes; runs/signoff.csv unchanged
 release-1.1,2026-12-21 f0a87ea,signoff,58.3,0.0,2.8,,0,9214.0,63817,signoff run signoff/dfr_revision2.toml --release on the build of signoff-07 (eco-01): SIGNOFF PASS (30 checks; 4 not applicable); release true with nothing left out; record 17 of 17
+route-08,2026-12-21 9b9d4a3,final,95.7,0.0,6.0,,,9319.8,65806,release 2.0 first layout: revision 2 from RTL on the release 1.0 outline with 950 spare cells in 50 clusters; sign-off --only timing logic frozen passed; hold buffers 9.18% because the port budgets referenced a rotator offset copy that its group hung 46 ps early
+spares-01,2026-12-21 9b9d4a3,final,,,,,,,,spare-cell stage: 7 x 5 grid with 3 AO21 and 3 NOR2 a cluster gave 731 cells and a revision 2 sample reach of 69.2 um (150 registers over 60); 8 x 5 with 4 and 4 gave 950 cells; every kind within 19.3 um and the sample within 52.6 um; check fails on a copy with 310 spares removed
+route-09,2026-12-21 8db8f31,final,87.7,0.0,9.1,,0,9256.5,64649,release 2.0 layout: constraints read again after the clock schedule (reference an rx register); hold buffers 8.19%; insertion 327.7 skew 36.1 port spread 22.7; SLVT 3.26%; read path SS +94.7 ps (OpenSTA); equal byte for byte in the clean rebuild
+views-04,2026-12-21 8db8f31,views,,,,,,,,hand-off views of route-09; LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean; check-views-bad fails on each broken copy
+signoff-08,2026-12-21 8db8f31,signoff,87.7,0.0,9.1,,0,9256.5,64649,make signoff --record from a clean checkout: SIGNOFF PASS (29 checks; 5 not applicable); frozen outline pins and pin order equal to release 1.0 rebuilt from c8b9c61; drop VDD 1.57% VSS 1.67%; mutants 30/30 and 20/20; 57 minutes
