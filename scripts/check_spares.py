@@ -121,29 +121,9 @@ def sort_registers_and_spares(components):
     return registers, spares, counts
 
 
-def nearest(sorted_spares, xs, x, y):
-    # Walk outward from the register's x, stopping once the x gap alone beats the best.
-    best = None
-    right = bisect.bisect_left(xs, x)
-    left = right - 1
-    while left >= 0 or right < len(xs):
-        if right < len(xs) and (left < 0 or xs[right] - x <= x - xs[left]):
-            spare_x, spare_y = sorted_spares[right]
-            right += 1
-        else:
-            spare_x, spare_y = sorted_spares[left]
-            left -= 1
-        gap = abs(spare_x - x)
-        if best is not None and gap >= best:
-            break
-        distance = gap + abs(spare_y - y)
-        if best is None or distance < best:
-            best = distance
-    return best
-
-
 def kth_nearest(sorted_spares, xs, x, y, count):
-    # The same walk, keeping the count nearest in a heap of negated distances.
+    # Walk outward from the register's x, keeping the count nearest in a heap of
+    # negated distances, and stop once the x gap alone beats the farthest kept.
     best = []
     right = bisect.bisect_left(xs, x)
     left = right - 1
@@ -179,11 +159,11 @@ def sample_reach(registers, spares, sample, units, limit_um, lines):
     """The distance within which every kind has the sample's count of spares, worst over the registers."""
     worst = (-1, None, 0, 0)
     over = 0
+    xs = {kind: [spare_x for spare_x, _ in spares[kind]] for kind in sample}
     for name, (x, y) in registers:
         reach = 0
         for kind, count in sample.items():
-            found = kth_nearest(spares[kind], [spare_x for spare_x, _ in spares[kind]], x, y, count) \
-                if len(spares[kind]) >= count else None
+            found = kth_nearest(spares[kind], xs[kind], x, y, count) if len(spares[kind]) >= count else None
             if found is None:
                 raise CheckError("only %d spares of kind %s, the sample needs %d" % (len(spares[kind]), kind, count),
                                  lines)
@@ -220,7 +200,7 @@ def check(def_path, distance_um, sample=None, sample_distance_um=None):
         worst = (-1, None)
         over = 0
         for name, (x, y) in registers:
-            found = nearest(locations, xs, x, y)
+            found = kth_nearest(locations, xs, x, y, 1)
             if found > limit:
                 over += 1
             if found > worst[0]:
@@ -237,7 +217,6 @@ def check(def_path, distance_um, sample=None, sample_distance_um=None):
             distance_um, ", ".join("%s %d" % (kind, over) for kind, over in failing.items())), lines)
 
     if sample:
-        # The xs lists above were built per kind on sorted spares, which stay sorted.
         (found, name, x, y), over = sample_reach(registers, spares, sample, units, sample_distance_um, lines)
         lines.append("sample %s  worst reach %.1f um at %s (%.1f, %.1f)  planned %g um  over %d"
                      % (",".join("%s=%d" % item for item in sample.items()), found / units, name, x / units,
