@@ -42,3 +42,4 @@ spares-01,2026-12-21 9b9d4a3,final,,,,,,,,spare-cell stage: 7 x 5 grid with 3 AO
 route-09,2026-12-21 8db8f31,final,87.7,0.0,9.1,,0,9256.5,64649,release 2.0 layout: constraints read again after the clock schedule (reference an rx register); hold buffers 8.19%; insertion 327.7 skew 36.1 port spread 22.7; SLVT 3.26%; read path SS +94.7 ps (OpenSTA); equal byte for byte in the clean rebuild
 views-04,2026-12-21 8db8f31,views,,,,,,,,hand-off views of route-09; LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean; check-views-bad fails on each broken copy
 signoff-08,2026-12-21 8db8f31,signoff,87.7,0.0,9.1,,0,9256.5,64649,make signoff --record from a clean checkout: SIGNOFF PASS (29 checks; 5 not applicable); frozen outline pins and pin order equal to release 1.0 rebuilt from c8b9c61; drop VDD 1.57% VSS 1.67%; mutants 30/30 and 20/20; 57 minutes
+release-2.0,2026-12-21 23ba4a7,signoff,87.7,0.0,9.1,,0,9256.5,64649,signoff --release on the build of signoff-08 (route-09): SIGNOFF PASS (30 checks; 4 not applicable); release true with nothing left out; record 17 of 17; frozen outline pins and pin order equal to release 1.0
