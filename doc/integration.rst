@@ -37,7 +37,7 @@ layout (run route-09).
      - f0a87ea
      - revision 2 as an ECO on route-06 (57 cells added on all layers)
    * - 2.0
-     - see README
+     - 23ba4a7
      - revision 2 from its RTL, 950 spare cells, layout route-09
 
 Each release rebuilds from its own commit with ``make signoff`` (the README

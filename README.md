@@ -21,8 +21,9 @@ section Spare cells). The outline, pins and pin order are exactly release
 rebuilt from its commit. `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit 8db8f31 rebuilt every stage (the layout of run route-09)
 and ended in SIGNOFF PASS (run signoff-08), with the own checks passing on the
-same layout. The release commit, its `--release` run and the tag release-2.0
-are recorded in `runs/release-2.0.rst`.
+same layout. Release 2.0 is commit 23ba4a7 (tag release-2.0), and `signoff
+run signoff/dfr.toml --release` on it passed with nothing open
+(`runs/release-2.0.rst`).
 
 Earlier releases rebuild from their commits (tags release-1.0 and release-1.1):
 `git checkout c8b9c61 && make signoff` gives release 1.0 (route-06, run
