@@ -73,25 +73,25 @@ signoff/dfr_revision2.toml --record``, SIGNOFF PASS with 29 checks). The read
 path rows are OpenSTA on each extracted layout (``make read-path``, ``make
 eco-read-path``), without sign-off's OCV.
 
-==============================================  ==============  ==============
-figure                                          route-06        eco-01
-==============================================  ==============  ==============
-setup, func, SS (sign-off)                      +81.9 ps        +58.3 ps
-setup, shift, SS (sign-off)                     +788.2 ps       +788.2 ps
-hold, func, SS / FF (sign-off)                  +33.2 / +11.4   +33.0 / +11.3
-hold, shift, SS / FF (sign-off)                 +14.2 / +2.5    +14.3 / +2.8
-read path access_word to rsp_rdata, SS          +70.1 ps ([9])  +50.0 ps ([18])
-rsp_rdata [0] [1] [17] [18] [19] [20], SS       96.5 92.2 90.4  67.8 61.1 59.3
-                                                81.5 96.6 105.3 50.0 66.5 73.6
-read path hold, FF                              +57.1 ps        +49.9 ps
-insertion max at SS                             333.0 ps        333.1 ps
-unscheduled skew, port spread                   42.0, 23.1 ps   42.0, 23.1 ps
-hold buffers, share of cell area                8.30%           8.29%
-SLVT share, utilization                         4.13%, 63.5%    4.14%, 63.6%
-IR drop VDD / VSS (sign-off)                    1.76% / 1.68%   1.76% / 1.68%
-cell area                                       9,207.8 um2     9,214.0 um2
-scan flops, longest chain                       12,142, 804     12,146, 807
-==============================================  ==============  ==============
+==============================================  ===============  ===============
+figure                                          route-06         eco-01
+==============================================  ===============  ===============
+setup, func, SS (sign-off)                      +81.9 ps         +58.3 ps
+setup, shift, SS (sign-off)                     +788.2 ps        +788.2 ps
+hold, func, SS / FF (sign-off)                  +33.2 / +11.4    +33.0 / +11.3
+hold, shift, SS / FF (sign-off)                 +14.2 / +2.5     +14.3 / +2.8
+read path access_word to rsp_rdata, SS          +70.1 ps ([9])   +50.0 ps ([18])
+rsp_rdata [0] [1] [17] [18] [19] [20], SS       96.5 92.2 90.4   67.8 61.1 59.3
+                                                81.5 96.6 105.3  50.0 66.5 73.6
+read path hold, FF                              +57.1 ps         +49.9 ps
+insertion max at SS                             333.0 ps         333.1 ps
+unscheduled skew, port spread                   42.0, 23.1 ps    42.0, 23.1 ps
+hold buffers, share of cell area                8.30%            8.29%
+SLVT share, utilization                         4.13%, 63.5%     4.14%, 63.6%
+IR drop VDD / VSS (sign-off)                    1.76% / 1.68%    1.76% / 1.68%
+cell area                                       9,207.8 um2      9,214.0 um2
+scan flops, longest chain                       12,142, 804      12,146, 807
+==============================================  ===============  ===============
 
 The worst functional setup path stays the read multiplexer, now into
 ``rsp_rdata[18]``, which gained the OR gate of its STATUS bit. The scheduled

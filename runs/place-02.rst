@@ -1,5 +1,5 @@
 place-02: two TCM levels, dont-use list in every repair
-======================================================
+=======================================================
 
 Synthesis moved to two TCM levels, the setting nearest the planned size:
 47,945 cells and 12,142 registers. The outline rule grows the block with it.

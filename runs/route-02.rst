@@ -1,5 +1,5 @@
 route-02: clock mux repairs and the scan shift ECO
-=================================================
+==================================================
 
 The settings of commit c3b3b08, from the placed database of run place-02
 through the clock tree, routing, the new ECO stage and the final report. Two
@@ -22,18 +22,18 @@ Several trials came first. Each was judged on the shift-mode timing of the
 ECO's own sessions and, where it got there, on the functional timing of the
 final report.
 
-==========================================  ===========  =====================================
-trial                                       buffers      outcome
-==========================================  ===========  =====================================
-both corners in one session, margin 10 ps   4,601        1,140 ends padded, rejected
-both corners, margin 0                      1,959        rejected
-one corner a session, APB tree balanced     948          4,215 HB1/HB2 xp cells, SS setup -1.1
-same, with the dont-use list, no downsizing 4,157        SS setup -12.2, 8 FF ends left
-APB tree left 30 ps ahead                   4,292        SS setup +25.0
-scan_clk buffer in the clock tree hook      n/a          router left 2 shorts
-scan_clk buffer in the ECO, margin 0        1,579        1,452 of them on ends that met hold
-scan_clk buffer in the ECO, margin -0.001   100          kept
-==========================================  ===========  =====================================
+===========================================  ===========  =====================================
+trial                                        buffers      outcome
+===========================================  ===========  =====================================
+both corners in one session, margin 10 ps    4,601        1,140 ends padded, rejected
+both corners, margin 0                       1,959        rejected
+one corner a session, APB tree balanced      948          4,215 HB1/HB2 xp cells, SS setup -1.1
+same, with the dont-use list, no downsizing  4,157        SS setup -12.2, 8 FF ends left
+APB tree left 30 ps ahead                    4,292        SS setup +25.0
+scan_clk buffer in the clock tree hook       n/a          router left 2 shorts
+scan_clk buffer in the ECO, margin 0         1,579        1,452 of them on ends that met hold
+scan_clk buffer in the ECO, margin -0.001    100          kept
+===========================================  ===========  =====================================
 
 Three findings decided the stage:
 

@@ -43,25 +43,26 @@ route-06 is release 1.0 (sign-off run signoff-06), eco-01 is release 1.1
 and power are sign-off's, the read path is OpenSTA on each extracted layout
 (``make read-path``, no OCV), and the rest comes from the own checks.
 
-=============================================  ============  ============  ============
-figure                                         route-06      eco-01        route-09
-=============================================  ============  ============  ============
-setup, func, SS                                +81.9 ps      +58.3 ps      +87.7 ps
-setup, shift, SS                               +788.2 ps     +788.2 ps     +788.1 ps
-hold, func, SS / FF                            +33.2 / +11.4 +33.0 / +11.3 +41.8 / +11.7
-hold, shift, SS / FF                           +14.2 / +2.5  +14.3 / +2.8  +10.6 / +9.1
-read multiplexer, SS (OpenSTA)                 +70.1 ps      +50.0 ps      +94.7 ps
-read multiplexer hold, FF (OpenSTA)            +57.1 ps      +49.9 ps      +56.5 ps
-insertion max at SS                            333.0 ps      333.1 ps      327.7 ps
-unscheduled skew, port spread                  42.0, 23.1    42.0, 23.1    36.1, 22.7
-hold buffers, share of cell area               8.30%         8.29%         8.19%
-SLVT share of cells                            4.13%         4.14%         3.26%
-IR drop VDD / VSS                              1.76 / 1.68%  1.76 / 1.68%  1.57 / 1.67%
-standard cells, cell area (um2)                63,760, 9,208 63,817, 9,214 64,649, 9,257
-spare cells                                    0             0             950
-utilization of the band's rows                 63.5%         63.6%         63.9%
-power at the workload (estimate)               150.7 mW      150.7 mW      150.7 mW
-=============================================  ============  ============  ============
+===================================  ================  ================  ================
+figure                               route-06          eco-01            route-09
+===================================  ================  ================  ================
+setup, func, SS                      +81.9 ps          +58.3 ps          +87.7 ps
+setup, shift, SS                     +788.2 ps         +788.2 ps         +788.1 ps
+hold, func, SS / FF                  +33.2 / +11.4 ps  +33.0 / +11.3 ps  +41.8 / +11.7 ps
+hold, shift, SS / FF                 +14.2 / +2.5 ps   +14.3 / +2.8 ps   +10.6 / +9.1 ps
+read multiplexer, SS (OpenSTA)       +70.1 ps          +50.0 ps          +94.7 ps
+read multiplexer hold, FF (OpenSTA)  +57.1 ps          +49.9 ps          +56.5 ps
+insertion max at SS                  333.0 ps          333.1 ps          327.7 ps
+unscheduled skew, port spread        42.0, 23.1 ps     42.0, 23.1 ps     36.1, 22.7 ps
+hold buffers, share of cell area     8.30%             8.29%             8.19%
+SLVT share of cells                  4.13%             4.14%             3.26%
+IR drop VDD / VSS                    1.76 / 1.68%      1.76 / 1.68%      1.57 / 1.67%
+standard cells                       63,760            63,817            64,649
+cell area                            9,207.8 um2       9,214.0 um2       9,256.5 um2
+spare cells                          0                 0                 950
+utilization of the band's rows       63.5%             63.6%             63.9%
+power at the workload (estimate)     150.7 mW          150.7 mW          150.7 mW
+===================================  ================  ================  ================
 
 The worst functional setup path is now a TCM counter's increment loop:
 

@@ -17,25 +17,25 @@ Counts are leaf cells per instance under ``dfr_top``. The glue row holds the
 cells that synthesis places at the top level, mostly inverters behind the
 QN-only flops.
 
-==========================  =========  =========  =========
-Instance                    TCM 0      TCM 1      TCM 2
-==========================  =========  =========  =========
-``u_frame_aligner``         10,416     12,262     10,270
-``g_slice[0..3]`` (4 x)     9,692      14,930     21,236
-``u_history``               5,252      5,338      5,364
-``u_csr_core``              2,849      4,181      4,551
-``u_through_bus``           1,584      1,584      1,584
-``u_slice_tracker``         1,541      1,547      1,537
-``u_payload_stage``         587        587        588
-``u_rx_stage``              516        516        516
-``u_apb_bridge``            194        194        191
-``u_backward_report``       115        164        221
-reset and clock wrappers    16         16         16
-``dfr_top`` glue            1,896      1,954      1,871
-**total**                   **34,658** **43,273** **47,945**
-registers                   9,326      10,734     12,142
-cell area (um2, no macros)  5,154      6,265      6,970
-==========================  =========  =========  =========
+==========================  ==========  ==========  ==========
+Instance                    TCM 0       TCM 1       TCM 2
+==========================  ==========  ==========  ==========
+``u_frame_aligner``         10,416      12,262      10,270
+``g_slice[0..3]`` (4 x)     9,692       14,930      21,236
+``u_history``               5,252       5,338       5,364
+``u_csr_core``              2,849       4,181       4,551
+``u_through_bus``           1,584       1,584       1,584
+``u_slice_tracker``         1,541       1,547       1,537
+``u_payload_stage``         587         587         588
+``u_rx_stage``              516         516         516
+``u_apb_bridge``            194         194         191
+``u_backward_report``       115         164         221
+reset and clock wrappers    16          16          16
+``dfr_top`` glue            1,896       1,954       1,871
+**total**                   **34,658**  **43,273**  **47,945**
+registers                   9,326       10,734      12,142
+cell area (um2, no macros)  5,154       6,265       6,970
+==========================  ==========  ==========  ==========
 
 Each TCM level adds about 1,300 to 1,600 cells per slice monitor, against the
 1,200 of the plan. Note that the frame aligner moves by up to 2,000 cells
@@ -62,14 +62,14 @@ Synthesis judges timing by its own estimate of the layout, which buffers
 high-fanout nets as layout would. The raw timing of the netlist, with ideal
 clocks and wire loads by fanout only, is shown beside it.
 
-=========  ==================  =======================================================
+=========  ==================  ==========================================================
 Setting    Estimate slack      Latest paths
-=========  ==================  =======================================================
+=========  ==================  ==========================================================
 TCM 0      +1.7 ps             slice monitor saturating counters (``u_sm_iae_counter``)
 TCM 1      +0.7 ps             ``pl_data`` output ports, then ``u_csr_core`` read mux
                                (``access_word`` to ``rsp_rdata``, +4.3 ps)
 TCM 2      -12.4 ps            ``u_csr_core`` read mux (``access_word`` to ``rsp_rdata``)
-=========  ==================  =======================================================
+=========  ==================  ==========================================================
 
 Without buffering, the worst raw paths are the wide saturating counters:
 ``u_path_delay.count`` in a slice monitor at TCM 0 (-121 ps), and
