@@ -54,7 +54,6 @@ $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.stamp
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/eco.stamp
 
 include tools/flow.mk
-include eco/revision3.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done
@@ -94,7 +93,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm counters counters-sim function-checks eco-bench ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters counters-sim function-checks ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -187,12 +186,10 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	@echo "check-views failed on each broken view"
 
 # Every stage from the netlist to GDS and the views, the own checks, then the
-# full sign-off of release 2.0, and the same for the revision 3 ECO on its
-# layout. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# full sign-off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: views own-checks release-1.0-layout
 	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory signoff-revision3
 
 # Release 1.0's final layout, built from its commit in a folder of its own, for
 # sign-off's frozen check of outline, pins and pin order (tag release-1.0)

@@ -81,7 +81,7 @@
       "+test=resets",
       "+test=model_case",
       "+test=scan",
-      "+test=relearn"
+      "+test=relearn +then=force_bdi"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,8 +5,8 @@ Bangkok-DFR interface
 This document gives what is seen at the ports and registers of ``dfr_top``, fully
 enough to verify the design from it. The behaviour behind the ports is in the
 specification (``doc/specification.rst``), and cycle numbers here use its
-pipeline and reset timing. The document describes revision 2, and the few
-differences from revision 1 are listed under Revisions at the end.
+pipeline and reset timing. The document describes revision 3, and the few
+differences from earlier revisions are listed under Revisions at the end.
 
 Ports
 =====
@@ -351,7 +351,7 @@ Backward report
      - 0 to 8 violations, or 1011 for BIAE
    * - section BDI
      - ``bwd_sm_bdi[s]``
-     - 1 while unlocked or in MFAS re-learn
+     - 1 while unlocked, in MFAS re-learn or while ``CONTROL.force_bdi`` is 1
    * - path BEI
      - ``bwd_pm_bei[4s+3:4s]``
      - 0 to 8 violations
@@ -432,6 +432,11 @@ from that.
      - the register reads the new value from cycle X+1
    * - ``CHANGE_MAPn`` W1C
      - the bits read 0 from cycle X+2
+   * - ``CONTROL.force_bdi``
+     - the register reads the new value from cycle X+1. Every frame
+       ``bwd_strobe`` from cycle X+2 on carries section, path and TCM BDI = 1 in
+       every slice while the bit is 1, and the monitors' own BDI again once it
+       is 0.
    * - ``CONTROL.rehunt``
      - ``pl_lock`` is 0 from cycle X+4, which carries the loss-of-frame
        ``bwd_strobe`` if the aligner was locked. The rx word of cycle X-2 is the
@@ -469,14 +474,21 @@ given. Bits not listed read 0. Access types are RO (read-only), RW, WO
      - [31:0]
      - RO
      - see text
-     - ``32'h0DF4_0002 | (TCM_LEVELS << 8)``, so ``0x0DF4_0202`` as built
-       (revision 2 in bits [7:0])
+     - ``32'h0DF4_0003 | (TCM_LEVELS << 8)``, so ``0x0DF4_0203`` as built
+       (revision 3 in bits [7:0])
    * - 0x004
      - CONTROL
      - [0]
      - WO
      - 0
      - rehunt: write 1 to force HUNT at once (self-clearing)
+   * -
+     -
+     - [1]
+     - RW
+     - 0
+     - force_bdi: while 1, every frame strobe sends section, path and TCM
+       BDI = 1 for every slice, without taking the line down
    * - 0x008
      - STATUS
      - [1:0]
@@ -946,30 +958,40 @@ same cycle or overlap in time, with what is seen.
 Revisions
 =========
 
-Release 1.0 is revision 1, and releases 1.1 and 2.0 are revision 2. Revision
-2 adds the MFAS re-learn status and interrupt of each slice, and software can
-tell the two apart by ``ID[7:0]``.
+Release 1.0 is revision 1, releases 1.1 and 2.0 are revision 2, and release
+2.1 is revision 3. Revision 2 adds the MFAS re-learn status and interrupt of
+each slice, and revision 3 adds ``CONTROL.force_bdi``. Software can tell the
+revisions apart by ``ID[7:0]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 32 44
+   :widths: 22 22 28 28
 
    * - Register and bits
      - Revision 1
      - Revision 2
+     - Revision 3
    * - ``ID``
      - ``0x0DF4_0201`` as built
      - ``0x0DF4_0202`` as built
+     - ``0x0DF4_0203`` as built
+   * - ``CONTROL[1]``
+     - read 0, writes ignored
+     - read 0, writes ignored
+     - ``force_bdi``, RW
    * - ``STATUS[20:17]``
      - read 0
      - MFAS re-learn of each slice
+     - as revision 2
    * - ``INT_STATUS[23:20]``
      - read 0
      - each slice's entry into MFAS re-learn, W1C
+     - as revision 2
    * - ``INT_ENABLE[23:20]``
      - read 0, writes ignored
      - enables for ``INT_STATUS[23:20]``
+     - as revision 2
 
 Every other port, register, field, cycle and reset behaviour is the same in
-both revisions. The scan chain lengths differ by release, because the chains
+every revision. The scan chain lengths differ by release, because the chains
 are stitched by location, and the integration notes give them.

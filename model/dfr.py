@@ -12,7 +12,7 @@ LATENCY = 6
 ROTATOR_DELAY = 3
 COUNTER_LIMIT = 0xFFFF_FFFF
 DELAY_LIMIT = 0xFFFF
-ID_VALUE = 0x0DF4_0000 | 0x02
+ID_VALUE = 0x0DF4_0000 | 0x03
 
 BASE_COUNTERS = ("sm_bip", "sm_bei", "sm_biae", "sm_iae", "pm_bip", "pm_bei", "mfas_err")
 TCM_COUNTERS = ("tcm_bip", "tcm_bei", "tcm_biae", "tcm_iae")
@@ -418,6 +418,7 @@ class Deframer:
         self.aligner_counters = {"fas_err": 0, "oof": 0, "lof": 0}
         self.aligner_snapshot = dict(self.aligner_counters)
         self.interrupts = 0
+        self.force_bdi = 0
         self.payload = []
         self.reports = []
         self.report_fields = Report(cycle=-1, tcm_bei=[[0] * SLICES for _ in range(tcm_levels)],
@@ -605,9 +606,11 @@ class Deframer:
             result = self.monitors[slice_number].report(self.relearn[slice_number])
             for name in ("sm_bei", "sm_bdi", "pm_bei", "pm_bdi", "dmp"):
                 getattr(fields, name)[slice_number] = result[name]
+            fields.sm_bdi[slice_number] |= self.force_bdi
+            fields.pm_bdi[slice_number] |= self.force_bdi
             for level in range(self.tcm_levels):
                 fields.tcm_bei[level][slice_number] = result["tcm_bei"][level]
-                fields.tcm_bdi[level][slice_number] = result["tcm_bdi"][level]
+                fields.tcm_bdi[level][slice_number] = result["tcm_bdi"][level] | self.force_bdi
                 fields.dmt[level][slice_number] = result["dmt"][level]
         self.emit_report(cycle + LATENCY + 2)
 
@@ -642,6 +645,18 @@ class Deframer:
             self.aligner_counters[name] = 0
         for monitor in self.monitors:
             monitor.snap()
+
+    def control(self, value, strobe=0xF, cycle=0):
+        """A write of CONTROL: rehunt at bit 0, force_bdi at bit 1, both under strobe 0."""
+        if not strobe & 1:
+            return
+        self.force_bdi = value >> 1 & 1
+        if value & 1:
+            self.rehunt(cycle)
+
+    def control_register(self):
+        """CONTROL as read, with rehunt always 0."""
+        return self.force_bdi << 1
 
     def dm_control(self, originate_path=0, originate_tcm=(0, 0), start_path=0, start_tcm=(0, 0)):
         """A write of DM_CONTROL with these fields."""

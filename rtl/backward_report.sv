@@ -2,7 +2,8 @@
 // Each slice monitor hands over its fields with res_valid once a frame, and we strobe
 // them out one cycle later. On loss of frame, and once after reset while unlocked, we
 // strobe every BDI = 1 and every BEI = 0 at once and hold that until the first frame
-// results after the next lock.
+// results after the next lock. While force_bdi is set, every BDI we store from the
+// frame results is 1 as well.
 module backward_report #(
   parameter  int TCM_LEVELS = 1,
   localparam int TW = (TCM_LEVELS > 0) ? TCM_LEVELS : 1
@@ -11,6 +12,7 @@ module backward_report #(
   input  logic             rst,
   input  logic             ev_lof,
   input  logic             tag_lock,
+  input  logic             force_bdi,
   input  logic [3:0]       res_valid,
   input  logic [15:0]      res_sm_bei,
   input  logic [3:0]       res_sm_bdi,
@@ -64,9 +66,9 @@ module backward_report #(
       for (int s = 0; s < 4; s++) begin
         if (res_valid[s]) begin
           bwd_sm_bei[4*s +: 4] <= res_sm_bei[4*s +: 4];
-          bwd_sm_bdi[s] <= res_sm_bdi[s];
+          bwd_sm_bdi[s] <= res_sm_bdi[s] | force_bdi;
           bwd_pm_bei[4*s +: 4] <= res_pm_bei[4*s +: 4];
-          bwd_pm_bdi[s] <= res_pm_bdi[s];
+          bwd_pm_bdi[s] <= res_pm_bdi[s] | force_bdi;
           bwd_dmp[s] <= res_dmp[s];
         end
       end
@@ -87,7 +89,7 @@ module backward_report #(
           for (int s = 0; s < 4; s++) begin
             if (res_valid[s]) begin
               bwd_tcm_bei[16*l + 4*s +: 4] <= res_tcm_bei[16*l + 4*s +: 4];
-              bwd_tcm_bdi[4*l + s] <= res_tcm_bdi[4*l + s];
+              bwd_tcm_bdi[4*l + s] <= res_tcm_bdi[4*l + s] | force_bdi;
               bwd_dmt[4*l + s] <= res_dmt[4*l + s];
             end
           end

@@ -28,6 +28,7 @@ module csr_core #(
   input  logic [1:0]                aligner_state,
   input  logic [5:0]                aligner_offset,
   output logic                      cfg_rehunt,
+  output logic                      force_bdi,
   output logic                      cnt_snap,
   output logic [3:0]                dm_path_originate,
   output logic [3:0]                dm_path_start,
@@ -55,7 +56,7 @@ module csr_core #(
   input  logic [3:0]                relearn
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h0DF4_0000 | (32'(TCM_LEVELS) << 8) | 32'h02;
+  localparam logic [31:0] ID_VALUE = 32'h0DF4_0000 | (32'(TCM_LEVELS) << 8) | 32'h03;
   localparam logic [31:0] INT_BITS = 32'h00FF_FFF7;
 
   // DM_CONTROL originate bits that exist: path, then one nibble per TCM level
@@ -168,7 +169,7 @@ module csr_core #(
     end else begin
       case (access_word)
         10'd0: read_value = ID_VALUE;
-        10'd1: read_value = 32'd0;
+        10'd1: read_value = {30'd0, force_bdi, 1'b0};
         10'd2: read_value = {11'd0, relearn, hist_busy, primed, 3'd0, aligner_offset, aligner_state[1], aligner_state};
         10'd3: read_value = int_status;
         10'd4: read_value = int_enable;
@@ -216,6 +217,7 @@ module csr_core #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_rehunt <= 1'b0;
+      force_bdi <= 1'b0;
       cnt_snap <= 1'b0;
       int_enable <= 32'd0;
       dm_originate <= 12'd0;
@@ -234,6 +236,11 @@ module csr_core #(
       change_clear <= '0;
       if (write_now) begin
         case (access_word)
+          10'd1: begin
+            if (access_strobe[0]) begin
+              force_bdi <= access_wdata[1];
+            end
+          end
           10'd4: int_enable <= ((int_enable & ~byte_mask) | write_bits) & INT_BITS;
           10'd6: begin
             dm_originate <= ((dm_originate & ~byte_mask[11:0]) | write_bits[11:0]) & ORIGINATE_BITS;

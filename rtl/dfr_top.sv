@@ -89,6 +89,7 @@ module dfr_top #(
 
   // register interface
   logic         cfg_rehunt;
+  logic         force_bdi;
   logic         cnt_snap;
   logic         req;
   logic         req_write;
@@ -341,6 +342,7 @@ module dfr_top #(
     .rst         (core_rst),
     .ev_lof      (ev_lof),
     .tag_lock    (tag_lock),
+    .force_bdi   (force_bdi),
     .res_valid   (res_valid),
     .res_sm_bei  (res_sm_bei),
     .res_sm_bdi  (res_sm_bdi),
@@ -439,6 +441,7 @@ module dfr_top #(
     .aligner_state     (aligner_state),
     .aligner_offset    (aligner_offset),
     .cfg_rehunt        (cfg_rehunt),
+    .force_bdi         (force_bdi),
     .cnt_snap          (cnt_snap),
     .dm_path_originate (dm_path_originate),
     .dm_path_start     (dm_path_start),

@@ -13,3 +13,28 @@ gds = "build/layout/final/dfr_top.gds"
 start = "build/release-1.0/dfr_top.def"
 keep = ["outline", "pins", "pin_order"]
 reason = "the chip floorplan places sixteen blocks of the release 1.0 outline and pins"
+
+# Deliberate faults of the force_bdi logic (revision 3), each caught by the bench
+[[fault]]
+patch = "tests/faults/force_bdi_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_read_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_path_unforced.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_tcm_level0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_outside_strobe.patch"
+fails = "bench"

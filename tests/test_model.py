@@ -249,7 +249,7 @@ def test_relearn_status_and_interrupt():
 
     # loss of lock clears the state but not the interrupt bits
     assert seen["rehunt"] == (0, 0b0010)
-    assert model.registers()[0x000] == 0x0DF4_0102
+    assert model.registers()[0x000] == 0x0DF4_0103
 
 
 def test_fas_errors_loss_of_frame_and_relock():
@@ -282,6 +282,74 @@ def test_rehunt():
     assert not any(lock[aligned_number(4, 100, 5):aligned_number(6, 0, 5)])
     assert all(lock[aligned_number(6, 0, 5):])
     assert model.reports[4].sm_bdi == [1] * SLICES and len(model.reports) == 1 + 3 + 1 + 3
+
+
+def test_force_bdi_register():
+    model = Deframer()
+    assert model.control_register() == 0
+
+    # bit 1 reads back, bit 0 reads 0, and only strobe 0 writes
+    model.control(0b10)
+    assert model.control_register() == 0b10
+    model.control(0b00, strobe=0b1110)
+    assert model.control_register() == 0b10
+    model.control(0xFFFF_FFFD, strobe=0b0001)
+    assert model.control_register() == 0
+    model.control(0b10, strobe=0b0001)
+    assert model.control_register() == 0b10
+
+    # the core reset clears it
+    assert Deframer().control_register() == 0
+
+
+def bdi_traffic():
+    traffic = Traffic(10, seed=29)
+    traffic.bip_error(2, 0, "sm", 3)
+    traffic.bip_error(4, 1, "pm", 2)
+    traffic.bip_error(5, 3, "tcm1", 1)
+    traffic.set(range(2, 8), 2, sm_bdi=1)
+    traffic.set(range(3, 7), 3, pm_stat=0b111)
+    traffic.set(7, 1, sm_bei=6)
+    traffic.dm_echo(3, 0, "dmp")
+    return traffic
+
+
+def test_force_bdi_in_results():
+    _, plain = run(bdi_traffic())
+    forced_cycles, forced = run(bdi_traffic(), actions={
+        aligned_number(3, 100, 5): lambda model: model.control(0b10),
+        aligned_number(7, 100, 5): lambda model: model.control(0b00),
+    })
+
+    # frames 3 to 6 carry every BDI = 1, the rest of each report is as without the bit
+    assert len(forced.reports) == len(plain.reports) == 1 + 9
+    for number, (report, plain_report) in enumerate(zip(forced.reports, plain.reports)):
+        if 3 <= number <= 6:
+            assert report.sm_bdi == report.pm_bdi == report.tcm_bdi[0] == [1] * SLICES
+            assert plain_report.sm_bdi != [1] * SLICES
+            for name in ("cycle", "sm_bei", "pm_bei", "dmp", "tcm_bei", "dmt"):
+                assert getattr(report, name) == getattr(plain_report, name), name
+        else:
+            assert report == plain_report
+
+    # received defects, counters, interrupts and payload are untouched
+    assert forced.registers() == plain.registers()
+    assert forced.frame_log == plain.frame_log
+    assert forced.payload == plain.payload
+    assert forced.control_register() == 0
+
+
+def test_force_bdi_with_rehunt():
+    _, model = run(Traffic(9, seed=21), actions={aligned_number(4, 100, 5): lambda model: model.control(0b11)})
+
+    # one write both rehunts and forces, and the forced bit outlives the loss of frame
+    assert model.registers()[0x048] == 1 and model.control_register() == 0b10
+    lost = model.reports[4]
+    assert lost.sm_bdi == lost.pm_bdi == lost.tcm_bdi[0] == [1] * SLICES
+    assert lost.sm_bei == lost.pm_bei == lost.tcm_bei[0] == [0] * SLICES
+    assert len(model.reports) == 1 + 3 + 1 + 3
+    for report in model.reports[5:]:
+        assert report.sm_bdi == report.pm_bdi == report.tcm_bdi[0] == [1] * SLICES
 
 
 def test_relock_at_new_offset_resets_parity():
@@ -404,7 +472,7 @@ def test_errors_case_at_fewer_levels(tcm_levels, tmp_path):
     registers = model.registers()
     full_registers = full.registers()
     assert registers.keys() == full_registers.keys()
-    assert registers[0x000] == 0x0DF4_0002 | tcm_levels << 8
+    assert registers[0x000] == 0x0DF4_0003 | tcm_levels << 8
     for address, value in registers.items():
         if address not in (0x000, 0x00C):
             assert value == full_registers[address] & ~absent_bits(address, tcm_levels), hex(address)
@@ -459,4 +527,4 @@ def test_case_file_format():
     assert report >> 76 == 0x0013 and (report >> 56) & 0xFFFF == 0x0041
 
     registers = {int(line[:3], 16): int(line[3:], 16) for line in read_hex("regs.hex")}
-    assert registers[0x000] == 0x0DF4_0202 and registers[0x008] & 0x1F8 == 37 << 3
+    assert registers[0x000] == 0x0DF4_0203 and registers[0x008] & 0x1F8 == 37 << 3

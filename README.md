@@ -12,38 +12,40 @@ is built flat in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C).
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: release 2.1, signed off.** Release 2.1 is revision 3 (the
-`CONTROL.force_bdi` bit, which forces BDI in the backward report, and `ID`
-0x0DF4_0203) made on the release 2.0 layout in metal only: 51 of its spare
-cells in 15 clusters are connected by a scripted ECO stage, no cell is added,
-removed, moved or resized, and only the 118 nets that the fix touches are
-routed again (`doc/spares_revision3.png`, specification section Revision 3).
-Sign-off's frozen check holds the base layers, pins, pin order, outline and
-the power masks M8 and M9 to release 2.0's layout. Release 2.1 is commit
-05f0acf. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of that
-commit rebuilt release 2.0 (route-09) and then the ECO (eco-02), both
-configurations ended in SIGNOFF PASS with the same recorded figures as the
-earlier run on b7f9876 (runs signoff-10 and signoff-09), and the own checks
-passed on both layouts. `signoff run signoff/dfr_revision3.toml --release` on
-that build passed with nothing left unrun and all 17 recorded figures
-matching (`runs/release-2.1.rst`). No target is pending (no row in
-`signoff/pending` or `tb/pending`); what was not run or is an estimate is
-listed below.
+**Status: release 3.0 in progress; release 2.1 is the last signed-off
+release.** Release 3.0 rebuilds revision 3 from its RTL to recover power: the
+history macros' clocks are gated and the logic's power is cut, on release
+1.0's outline, pins and pin order. Revision 3 (the `CONTROL.force_bdi` bit,
+which forces BDI in the backward report, and `ID` 0x0DF4_0203) is now in the
+source, with its testbench, model tests and deliberate faults
+(`tests/faults/`), so `make` on this tree builds revision 3 from its RTL. No
+layout of release 3.0 has been built yet, and the table below still shows the
+released figures. Release 3.0 will keep `ID` 0x0DF4_0203, because software sees
+no change, so it is told apart from release 2.1 by its release record and
+commit only.
 
-Release 2.0 is revision 2 rebuilt from its RTL with 950 spare cells in 50
-clusters (`doc/spare_cells.png`), on exactly release 1.0's outline, pins and
-pin order. It stays in the source: `make` on this tree builds release 2.0,
-and revision 3 lives as `eco/revision3.patch`, which `make eco-source`
-applies to a copy in `build/eco/src`.
+Release 2.1 (commit 05f0acf) is revision 3 made on the release 2.0 layout in
+metal only: 51 of its spare cells in 15 clusters were connected by a scripted
+ECO stage, and only the 118 nets that the fix touches were routed again
+(`doc/spares_revision3.png`). `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of that commit ended in SIGNOFF PASS for release 2.0 and for
+the ECO (runs signoff-10 and signoff-09), and `signoff run --release` on that
+build passed (`runs/release-2.1.rst`). The ECO stage and its configuration
+left the source with this change; release 2.1 rebuilds from its commit.
+Release 2.0 (commit 23ba4a7) is revision 2 rebuilt from its RTL with 950 spare
+cells in 50 clusters (`doc/spare_cells.png`).
 
 Releases rebuild from their commits, since tags may not travel with the
 repository: `git checkout c8b9c61 && make signoff` gives release 1.0
 (route-06, run signoff-06), `git checkout f0a87ea && make signoff` gives
 release 1.0 and then release 1.1, revision 2 as an ECO on that layout
 (eco-01, run signoff-07), `git checkout 23ba4a7 && make signoff` gives release
-2.0 (route-09, run signoff-08), and `make signoff` on this commit gives
-release 2.0 and then release 2.1. Each needs the same tools as today, and the
-ECO releases also need `patch`.
+2.0 (route-09, run signoff-08), and `git checkout 05f0acf && make signoff`
+gives release 2.0 and then release 2.1 (eco-02, run signoff-09). Each needs
+the same tools as today, and the ECO releases also need `patch`. Their
+sign-off now ends in SIGNOFF FAIL on the lock check alone, because the
+specification's locked testbench is now revision 3's and their own benches
+are older.
 
 ## Targets and results
 
@@ -84,7 +86,7 @@ and after.
 
 The worst functional setup path of release 2.1 is the CSR read multiplexer
 into `rsp_rdata[1]` (+44.1 ps at SS in sign-off, +30.1 ps in OpenSTA with
-`make eco-read-path`), which gained the AO21 of the `force_bdi` read-back on
+`make eco-read-path` at commit 05f0acf), which gained the AO21 of the `force_bdi` read-back on
 a spare 3 um away. In release 2.0 it was a TCM counter's increment loop
 (+87.7 ps), and the read multiplexer read +94.7 ps in OpenSTA, against +70.1
 ps (route-06) and +50.0 ps (eco-01). The paths of `force_bdi` itself have
@@ -152,13 +154,6 @@ tests, the four-state reset check, the testbench at `TCM_LEVELS` 0 and 1
 flow through placement with its floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off check of the constraints.
 
-Release 2.1's targets live in `eco/revision3.mk`: `make eco-source` (the
-patched copy), `eco-bench` (model tests and sign-off's bench on revision 3,
-also part of `make ci`), `eco-synth` (its reference netlist), `eco-layout`
-(the metal-only ECO on the routed release 2.0 database), `eco-final`,
-`eco-views`, `eco-check-views`, `eco-checks`, `eco-read-path`, `eco-equiv`,
-`eco-picture` and `signoff-revision3`.
-
 Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`,
 `place`, `cts` (with the spare-cell stage), `route`, `eco`, `final`, `views`
 (GDS, LEF, netlist, Liberty and SPEF for SS, TT and FF, an SDC per mode),
@@ -169,15 +164,15 @@ spares removed), `tables` (the offset table and pin positions under `doc/`,
 and `port-report`, the port timing by mode and corner), `read-path`,
 `pictures`, `release-1.0-layout` (release 1.0's layout from its commit, for
 the frozen check), and `make signoff`, which rebuilds every stage from a clean
-checkout, runs the own checks and the full sign-off of release 2.0 and then
-of the revision 3 ECO (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). A `NUM_CORES` on make's command line changes the
+checkout, runs the own checks and the full sign-off
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). A `NUM_CORES` on make's command line changes the
 floorplan stamp and so redoes every stage. Without it the flow runs at its
 default of 8 threads, at which every run repeats exactly.
 
 The project needs the installed sign-off command `signoff` (only its
 `SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD, KLayout with its Python module, Verilator, and Python 3
-with pytest, and `patch` (`.ci/run` installs pytest with pip, or as the
+with pytest, and `patch` for the deliberate faults (`.ci/run` installs pytest with pip, or as the
 Debian package where the system Python is externally managed, and `patch`).
 The synthesis, place-and-route, simulation and equivalence
 tools, their versions and the step each one runs are listed in
@@ -195,6 +190,5 @@ tools, their versions and the step each one runs are listed in
 | `scripts/` | floorplan, clock, cell-share, spare-cell, scan-shift and view checks, pictures |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, offset table, pin positions, pictures |
-| `eco/` | revision 3: its patch, make include, design description and deliberate faults |
 | `runs/` | run table and records |
 | `tools/` | tool-specific make includes and scripts |
