@@ -262,6 +262,39 @@ $(COUNTER_DIR)/counter_tb.log: tb/counter_tb.sv $(UNIT_SOURCES)
 	mv $@.tmp $@
 	@echo "counter_tb: BENCH PASS"
 
+# Clock gate activity in the workload: each macro gate opens only in its access
+# cycles, the counter and local gates in at most 2% of the cycles
+ACTIVITY_DIR ?= $(BUILD_DIR)/activity
+ACTIVITY_RTL ?= $(UNIT_SOURCES)
+ACTIVITY_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gate_activity -Itb \
+  -o gate_activity
+
+.PHONY: gate-activity gate-activity-bad
+gate-activity: $(ACTIVITY_DIR)/report.txt
+
+$(ACTIVITY_DIR)/report.txt: tests/activity/gate_activity.sv tb/dfr_tb.sv tb/dfr_tb_tests.svh $(ACTIVITY_RTL)
+	rm -rf $(ACTIVITY_DIR)/obj && mkdir -p $(ACTIVITY_DIR)
+	$(ACTIVITY_BUILD) --Mdir $(ACTIVITY_DIR)/obj $(ACTIVITY_RTL) tb/dfr_tb.sv tests/activity/gate_activity.sv \
+	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
+	$(ACTIVITY_DIR)/obj/gate_activity +test=workload > $(ACTIVITY_DIR)/run.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
+	grep -q "^BENCH PASS" $(ACTIVITY_DIR)/run.log || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
+	grep "^GATE ACTIVITY\|^macro\|^slice\|^u_" $(ACTIVITY_DIR)/run.log > $@.tmp
+	grep -qx "GATE ACTIVITY PASS" $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@cat $@
+
+# The same check on a copy whose macro 5 gate is left open, where it must fail
+gate-activity-bad: $(UNIT_SOURCES)
+	rm -rf $(ACTIVITY_DIR)/bad && mkdir -p $(ACTIVITY_DIR)/bad/source
+	cp $(UNIT_SOURCES) $(ACTIVITY_DIR)/bad/source/
+	patch -p2 --quiet -d $(ACTIVITY_DIR)/bad/source < tests/faults/macro_gate_always_open.patch
+	if $(MAKE) --no-print-directory gate-activity ACTIVITY_DIR=$(ACTIVITY_DIR)/bad \
+	  ACTIVITY_RTL="$(addprefix $(ACTIVITY_DIR)/bad/source/,$(notdir $(UNIT_SOURCES)))" > $(ACTIVITY_DIR)/bad/make.log 2>&1; then \
+	  echo "gate-activity passed a copy with a macro gate left open"; exit 1; \
+	fi
+	grep -q "^macro  5 open.*open without access *[1-9]" $(ACTIVITY_DIR)/bad/make.log || { tail -30 $(ACTIVITY_DIR)/bad/make.log; exit 1; }
+	@echo "gate-activity failed on the copy with macro 5's gate left open, as it should"
+
 # Faulty copies of the RTL, one counter fault each, on which the bench must fail
 COUNTER_MUTANTS := no_saturation snapshot_drops_increment aligner_no_saturation aligner_snapshot_drops_event
 no_saturation_FILE := saturating_counter.sv

@@ -27,7 +27,17 @@ BDI across loss of frame, re-learn and reset, the new register's setup and
 hold in both modes, the cut tie nets and the chain after stitching. It gave
 R3-1 to R3-8, and found the write, read and strobe timing, the reset of the
 new register, functional hold, the tie nets and the clock case as the plan
-gave them.
+gave them. The power plan of release 3.0 (specification, section Power) was
+reviewed before its first layout, from the requirements and the plan alone,
+on worked cases: a history readout while a macro's clock is gated, the
+read-modify-write with its enable decided a cycle ahead of each edge, a
+readout and an overhead access to one macro in the same and in adjacent
+cycles, re-learn, loss of frame and re-lock, reset with the gates closed, the
+enable's setup at SS and hold at FF at a gate ahead of the early macro pins,
+shift and capture, every case of the counter gate, and the power budget. It
+gave G1 and G2, and found the readout, the read-modify-write, the enable
+timing, scan, reset, the counters' values and the budget as the plan gave
+them.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -381,3 +391,27 @@ in ``runs/``, not here.
      - Sign-off's frozen check counts each V1 landing on a pin as an M1
        change (105 in the first layout), so M1 stays in the changed set.
      - sign-off frozen, eco-02
+   * - G1
+     - Every workload run starts with a core reset, and the reset term holds
+       all sixteen macro gates open in reset cycles in which ``ce_in`` is 0,
+       so a check that counts a macro gate open without an access fails on
+       the design itself, and the plan's "open exactly in its access cycles"
+       is not true in reset.
+     - low
+     - The reset term stays, because every gate is open while its domain is
+       in reset. The plan now says that the macro gates are open in the
+       access cycles and in reset, and the gate activity check counts from
+       the first cycle after the reset.
+     - ``make gate-activity`` (and ``gate-activity-bad``, which fails on a
+       macro gate left open)
+   * - G2
+     - The tree builder times the gate's clock pin, not the macro pin, and a
+       macro pin 80 ps early behind a 42 ps gate puts the gate's clock pin
+       122 ps early, past the 120 ps offset limit.
+     - low
+     - Not adopted as an offset: the limit binds sinks, and the gate is a
+       stage of the tree like the slice's buffers ahead of it, so the macro
+       pins stay the scheduled sinks at 60 to 80 ps early. The gate's clock
+       pin is timed by sign-off's gating check, and the clock report gives
+       its arrival for each macro.
+     - clock report, sign-off slack (gating)

@@ -19,10 +19,11 @@ at 1.125 GHz at SS (0.63 V, 100 C). It has about 50,000 cells and 16 SRAM macros
 The words arrive at up to one per cycle with any valid pattern, which is 576 Gb/s
 against the 421 Gb/s that OTUC4 needs, so the block never stalls its neighbor.
 
-This document describes revision 2 of the block, which releases 1.1 and 2.0
-carry. Revision 1 is release 1.0, and revision 2 adds a status bit and an
-interrupt for each slice's MFAS re-learn. The interface document lists every
-difference under Revisions.
+This document describes revision 3 of the block, which releases 2.1 and 3.0
+carry. Revision 1 is release 1.0, revision 2 (releases 1.1 and 2.0) adds a
+status bit and an interrupt for each slice's MFAS re-learn, and revision 3
+adds the forced BDI bit. The interface document lists every difference under
+Revisions. Release 3.0 has revision 3's function with less power (Power).
 
 This document is what the RTL, the Python reference model and the testbench are
 verified against. The ports, their timing and the register map are in the
@@ -1192,13 +1193,252 @@ in that fix's share. A project check on the final layout gives, for every
 register, the distance to the nearest spare of each kind and the reach of the
 sample against the two planned distances.
 
+Power
+=====
+
+Release 3.0 recovers power at exactly revision 3's function, on release 1.0's
+outline, pins and pin order. The switch carries sixteen of these blocks, so
+every milliwatt here counts sixteen times on the line card. Power is judged
+by sign-off's power check at the workload's activity (the bench's workload
+run on the final netlist with extracted parasitics, at the typical corner).
+Release 3.0 must draw at most 100 mW there, and its power outside the macros
+(``power_mw - macro_power_mw``) must be at least 10% below release 2.1's.
+
+Where release 2.1's power goes
+------------------------------
+
+Release 2.1 was rebuilt from its commit and only sign-off's power check was
+run on it (run power-01). It draws 150.73 mW at the workload. Sign-off adds
+4 mW to each macro, the IR assumption of the requirements, which stays.
+
+.. list-table:: Release 2.1 at the workload, by sign-off's components (mW)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Component
+     - Power
+     - Made of
+   * - macros
+     - 114.49
+     - 64.00 added by sign-off, 48.42 for clock edges, 2.06 leakage
+   * - sequential
+     - 20.12
+     - 12,196 flops, about 1.36 uW each when only the clock moves
+   * - combinational
+     - 9.16
+     - logic, hold buffers, port buffers
+   * - clock
+     - 6.97
+     - 750 clock buffers and 15 clock gates
+   * - total
+     - 150.73
+     - internal 72.08, switching 12.55, leakage 2.11
+
+The macro's timing view charges 1.345 pJ at every rising and every falling
+clock edge, whether ``ce_in`` is high or not, so sixteen macros on the
+free-running ``clk_core`` take 16 x 2 x 1.345 pJ x 1.125 GHz = 48.4 mW. Yet a
+macro is read at its row's overhead word and written in the next cycle, two
+cycles of every 956 while the frame is locked, and once more for each
+history readout. In the workload run (12,392 cycles out of reset, no history
+readout) each macro is accessed in 22 to 24 cycles, so 99.8% of the macro
+clock edges do nothing.
+
+Outside the macros, release 2.1 draws 36.24 mW. Summed from sign-off's
+per-instance report by cell class and by unit:
+
+.. list-table:: Release 2.1 outside the macros, by cell class and unit (mW)
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Class or unit
+     - Power
+     - Cells
+   * - flops, frame aligner (window, search flags, rotator)
+     - 5.88
+     - 2,292
+   * - flops, the sixty saturating counters of the slice monitors
+     - 5.55
+     - 4,080
+   * - flops, other (through-bus, tracker, rx, payload, history, CSRs, rest
+       of the monitors)
+     - 8.69
+     - 5,824
+   * - clock buffers and clock gates
+     - 6.96
+     - 765
+   * - hold buffers (1.29 on data pins, 0.74 on scan paths)
+     - 2.11
+     - 9,340
+   * - port buffers (outputs 2.31, inputs 0.32)
+     - 2.63
+     - 2,284
+   * - other logic, repair buffers and spares
+     - 4.42
+     - 99,066
+
+The counters are the largest share that does no work. Each of the sixty
+counters (fifteen a slice) holds a registered increment, a 32-bit count and a
+32-bit snapshot, 68 flops, and all of them are clocked in every cycle, though
+a count can change only in the three event cycles of a frame (the section
+check, the frame check, the frame start) and the cycle after each, and a
+snapshot only on ``CNT_SNAP``. The flops whose clock is stopped in the
+workload are the history's new-word and readout registers and the CSR
+access registers, about 720 of 12,196 (6%), plus the 92 flops of the APB
+bridge on ``pclk``.
+
+Changes and what each should save
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Change
+     - Cause in the breakdown
+     - Expected saving
+   * - a clock gate in front of each history macro, open only in its access
+       cycles
+     - 48.4 mW of macro clock edges, of which 0.2% do work
+     - 48.3 mW
+   * - one clock gate per slice monitor for its fifteen counters, open in
+       the event cycles, the cycle after each, on a snapshot and in reset
+     - 4,080 counter flops and their leaf tree clocked every cycle
+     - 5.5 mW of flops and about 2 mW of clock tree
+   * - clock gates on the history change maps (256 flops) and on the CSR
+       aligner counters (192 flops)
+     - flops that change only at a compare, a clear or an aligner event
+     - about 0.6 mW
+   * - the same tree settings and margins as release 2.0
+     - fewer clocked sinks shrink the tree by themselves
+     - included above
+
+That gives about 66 mW in the macros (the 64 mW that sign-off adds, 2.1 mW
+of leakage and under 0.2 mW of edges and pin switching) and about 28 mW
+outside them, about 94 mW in all, against 100 mW. The power outside the
+macros then falls by about 22%, against the 10% required. Every figure that
+involves the macros rests on their typical-only view and is an estimate.
+
+The changes not made, and why:
+
+* The datapath (rx stage, window, rotator, tag and payload registers, 3,400
+  flops) and the through-bus (1,056 flops, no enable by definition) move
+  with every valid word. In the all-valid workload their gates are always
+  open, so gating them further saves nothing there.
+* Hold buffers on data pins (1.29 mW) sit mostly on the port and rotator
+  paths that the release 2.0 tree already balances; fewer of them would need
+  a different tree, which is not worth the risk to the offsets for about
+  1 mW. Scan-path hold buffers (0.74 mW) toggle with the flops that feed
+  them and are set by shift hold at FF.
+* Leakage outside the macros is 0.05 mW at the typical corner, so trading
+  the SLVT clock buffers or logic cells for slower ones saves nothing
+  measurable.
+* Synthesis's own clock gating was tried on the revision 3 RTL: with the
+  register policy that the sign-off register match needs, it gated 28 bits
+  of one module only.
+
+History macro clock gates
+-------------------------
+
+Each macro ``(s, r)`` gets a clock gate (``clock_gate``, ICGx2) in
+``oh_history``, ahead of its wrapper. Its enable is the macro's own
+``ce_in`` ORed with the core reset, and its test enable is ``scan_en``. Out
+of reset the enable is ``ce_in`` itself, so the gate is open exactly in the
+cycles in which the macro is read or written and the macro sees exactly the
+edges that do work. In reset the gate is open like every other gate; the
+macro has no reset and ``ce_in`` is 0 then. The read of an overhead word, the write in the next cycle and a
+history readout all come from registers of ``oh_history`` (the tag stage's
+``tag_oh`` and ``tag_row``, ``compare_valid``, ``compare_row``,
+``hist_busy``, ``hist_inflight``, ``pending_macro``) and from
+``hist_request``, a register of ``csr_core``, through about eight levels of gates.
+Each access is therefore decided in the cycle before its edge, by registers
+that were settled a full cycle earlier.
+
+The macro's read data are unchanged by the gate: after a read, the data stay
+on ``rd_out`` until the next edge that the macro sees, and the compare and
+the readout register take them in the cycle after the read, as before.
+Between accesses the macro's inputs move only when the tag stage's MFAS or
+the new-word register changes (once per row) or a readout is requested, so
+the pins add under 0.1 mW.
+
+Timing. The gate stands between the slice's macro clock buffer and the
+macro pin. The flow takes the gates' clock pins off the tree before it is
+built and hangs them on the ungated tree so that the macro clock pins,
+behind the gate, arrive 60 to 80 ps ahead of the nominal tree as before
+(Clock tree). The gate's own clock pin is then about 100 to 120 ps ahead of
+the nominal tree at SS. The enable leaves registers on the nominal tree, so
+its setup at the gate has the period less that lead, the 25 ps uncertainty
+and the gate's setup, about 700 ps, for a clock-to-output and about eight
+levels of gates (about 250 ps at SS). Its hold at FF gains the same lead, so no hold
+buffer is expected on it. The macro input paths keep their schedule, since
+what is scheduled is the macro pin's arrival, with the gate in the path.
+
+Counter clock gates
+-------------------
+
+Each slice monitor clocks its fifteen saturating counters (seven of its own
+and four in each TCM level) from one clock gate. The gate opens in the
+cycles of ``check_sm``, ``check_frame`` and ``tag_sof``, in the cycle after
+each (a registered copy), in reset and on a snapshot. Every increment is zero
+outside those event cycles, so when the gate closes each counter's
+registered increment is zero, and a closed cycle is one in which the
+ungated counter would have kept its count and snapshot. The counters
+therefore hold exactly the values they would hold without the gate, in every
+cycle.
+
+``slice_monitor``'s ports are fixed by its unit testbench, and it has no scan
+enable. The top therefore drives the monitors' snapshot input with
+``cnt_snap`` ORed with ``scan_en``, and the gate takes that input at its test
+enable. In shift mode the gate is open through its test enable like every
+other gate. In functional mode and in capture ``scan_en`` is 0, the input is
+``cnt_snap`` alone, and a snapshot opens the gate through the same pin, which
+has the effect of its enable. The enable comes from three registers through
+one OR gate, and the test enable from ``csr_core``'s ``cnt_snap`` register or
+the ``scan_en`` port through one OR gate.
+
+Change maps and aligner counters
+--------------------------------
+
+The 256 change-map flops of ``oh_history`` take a gate that opens when a
+compare is valid, when any ``change_clear`` bit is set, or in reset.
+``ev_change`` stays on the free clock, because it must fall in the cycle after
+a compare. The three aligner counters and their snapshots in ``csr_core``
+take a gate that opens on ``ev_fas_err``, ``ev_oof``, ``ev_lof``, a snapshot
+or in reset. Both enables are exact: in a closed cycle the registers would
+have kept their values.
+
+Effect on the clock, scan, reset and checks
+-------------------------------------------
+
+* Clock schedule. The macro slices keep their offsets, measured at the macro
+  pins behind the gates. The counter gates add one gate level to 4,080 sinks,
+  which the tree builder balances against the free branches. Insertion stays
+  at most 350 ps at SS, checked by the clock report.
+* Hold at FF. The macro gates' enables gain the gate's lead, and no data
+  path changes its launch or capture clock, except that counter and change
+  map flops now sit behind a gate on the same tree.
+* Scan shift. Every new gate is open in shift mode through its test enable
+  (``scan_en``, or the monitors' snapshot input that carries it), so every
+  chain shifts as before. The scan shift simulation of every chain shows it.
+* Reset. Every new gate is open while the core is in reset, so synchronous
+  resets see their edges. The macros have no reset.
+* Four-state check. Each new enable is a function of reset registers and the
+  reset itself, so no gated clock is unknown after reset.
+* Function. A late or missing macro enable loses a read, a write or a
+  readout, which the locked testbench sees. A gate left always open changes
+  no function. The project's gate activity check runs the workload on the
+  RTL and counts, from the first cycle after the reset, the cycles in which
+  each new gate is open and each macro's access cycles. It fails when a macro
+  gate is open in a cycle without an access, or another new gate is open in
+  more than 2% of the cycles, and it is seen to fail on a copy with one macro
+  gate left open.
+
+
 Revision 3
 ==========
 
 Revision 3 adds one control bit, ``CONTROL.force_bdi`` at bit 1, and is made
-on the release 2.0 layout in metal only, from the spare cells above. It is
-released as 2.1. Release 2.0 keeps revision 2 in its sources, so revision 3
-stands as a patch to them (``eco/revision3.patch``).
+on the release 2.0 layout in metal only, from the spare cells above, as
+release 2.1. Release 3.0 builds it from its RTL.
 
 Forced BDI
 ----------

@@ -55,10 +55,11 @@ set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objec
 set_dont_touch $root_buffer
 detailed_placement
 
-# History macro clock pins
-# The tree builder would balance the macros with the registers. Their clock
-# pins are taken off the net here and hung on an earlier level of the built
-# tree in post_cts.tcl.
+# History macro clock gates
+# Each macro is clocked through its own clock gate. The tree builder would
+# balance the gates with the registers, so each gate's clock pin is taken off
+# the net here and hung on an earlier level of the built tree in post_cts.tcl,
+# where the macro pin behind the gate is what the schedule times.
 set macro_names {}
 foreach cell [get_cells -filter "ref_name == fakeram_256x128"] {
   dict set macro_names [get_full_name $cell] 1
@@ -73,12 +74,19 @@ if {[llength $macro_clock_pins] != 16} {
   utl::error FLW 932 "expected 16 history macro clock pins, found [llength $macro_clock_pins]"
 }
 set ::macro_clock_pins {}
+set ::macro_gate_pins {}
 foreach pin $macro_clock_pins {
-  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set gate [get_cells -of_objects $driver]
+  if {[llength $driver] != 1 || ![string match ICG* [get_property $gate ref_name]]} {
+    utl::error FLW 933 "history macro clock pin [get_full_name $pin] is not driven by a clock gate"
+  }
+  set gate_clock [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
   lappend ::macro_clock_pins [get_full_name $pin]
-  disconnect_pin $net $pin
+  lappend ::macro_gate_pins [get_full_name $gate_clock]
+  disconnect_pin [get_nets -of_objects $gate_clock] $gate_clock
 }
-puts "Clock tree: [llength $::macro_clock_pins] macro clock pins held off the tree"
+puts "Clock tree: [llength $::macro_gate_pins] macro clock gates held off the tree"
 
 # Spare cells
 source [file join [file dirname [info script]] spare_cells.tcl]

@@ -270,8 +270,8 @@ foreach {group offset pattern} $::scheduled_groups {
 }
 
 # Macro clock schedule
-# Each slice's four macros get a buffer of their own at the mouth of their pin
-# channels, and a second buffer next to the ungated net that feeds them, so
+# Each slice's four macro clock gates get a buffer of their own at the mouth of
+# the macros' pin channels, and a second buffer next to the ungated net that feeds them, so
 # the tree sees one short stub wherever the feed is taken. The feed net is
 # chosen to bring the clock pins CTS_MACRO_EARLY ps ahead of the nominal tree.
 # A try predicts the pins' arrival as the net's own plus a stage delay and a
@@ -283,11 +283,13 @@ set tolerance $::env(CTS_MACRO_TOLERANCE)
 set buffer_cell [lindex $::env(CTS_BUF_LIST) end]
 set center_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set slices {}
-foreach name $::macro_clock_pins {
+set sinks {}
+foreach name $::macro_clock_pins gate_pin $::macro_gate_pins {
   if {![regexp {u_ram_s(\d)_r(\d)} $name -> slice row]} {
     utl::error FLW 941 "history macro $name has no slice and row in its name"
   }
-  dict lappend slices $slice $name
+  dict lappend slices $slice $gate_pin
+  dict lappend sinks $slice $name
 }
 
 proc place_near {inst_name tap_x tap_y x y} {
@@ -322,8 +324,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set moved 0
   foreach slice [lsort [dict keys $slices]] {
     set pins [get_pins [dict get $slices $slice]]
+    set macro_pins [get_pins [dict get $sinks $slice]]
     set target [expr {$nominal - $early}]
-    if {[dict exists $buffers $slice] && abs([mean_arrival $pins] - $target) <= $tolerance} continue
+    if {[dict exists $buffers $slice] && abs([mean_arrival $macro_pins] - $target) <= $tolerance} continue
     incr moved
 
     set x 0
@@ -375,7 +378,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       global_route -end_incremental
       estimate_parasitics -global_routing
 
-      set reached [mean_arrival $pins]
+      set reached [mean_arrival $macro_pins]
       set error [expr {$reached - $target}]
       puts [format "Clock tree: pass %d slice %s try %d from %s reaches %.1f (%+.1f)" \
         $pass $slice $try $net $reached $error]
@@ -399,7 +402,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             replace_cell [get_cells $channel_name] [lindex [get_lib_cells */$channel_cell] 0]
             global_route -end_incremental
             estimate_parasitics -global_routing
-            set error [expr {[mean_arrival $pins] - $target}]
+            set error [expr {[mean_arrival $macro_pins] - $target}]
             puts [format "Clock tree: pass %d slice %s from %s through %s and %s (%+.1f)" \
               $pass $slice $net $feed_cell $channel_cell $error]
             if {abs($error) < [lindex $best 0 1]} {
@@ -450,7 +453,7 @@ foreach slice [lsort [dict keys $slices]] {
     set_dont_touch $buffer
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   }
-  set reached [mean_arrival [get_pins [dict get $slices $slice]]]
+  set reached [mean_arrival [get_pins [dict get $sinks $slice]]]
   puts $schedule [format "%s %s %s %.1f %+.1f" $slice [join [dict get $buffers $slice] ,] \
     [dict get $results $slice] $reached [expr {$reached - $nominal}]]
 }

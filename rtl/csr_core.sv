@@ -67,6 +67,7 @@ module csr_core #(
   logic        execute;
   logic        capture_clk;
   logic        response_clk;
+  logic        aligner_count_clk;
 
   logic        access_write;
   logic [9:0]  access_word;
@@ -304,7 +305,15 @@ module csr_core #(
   end
 
   // aligner event counters, saturating, with snapshots
-  always_ff @(posedge clk) begin
+  // They change only on an aligner event, a snapshot or the reset.
+  clock_gate u_aligner_count_gate (
+    .clk         (clk),
+    .enable      (ev_fas_err | ev_oof | ev_lof | cnt_snap | rst),
+    .test_enable (scan_en),
+    .gated_clk   (aligner_count_clk)
+  );
+
+  always_ff @(posedge aligner_count_clk) begin
     if (rst) begin
       fas_err_count <= 32'd0;
       oof_count <= 32'd0;

@@ -91,6 +91,7 @@ module dfr_top #(
   logic         cfg_rehunt;
   logic         force_bdi;
   logic         cnt_snap;
+  logic         monitor_snap;
   logic         req;
   logic         req_write;
   logic [9:0]   req_address;
@@ -277,6 +278,10 @@ module dfr_top #(
   );
 
   // slice monitors
+  // The monitors' counter clock gate takes the snapshot strobe at its test enable, so
+  // the strobe is forced high in shift mode, when the counters must shift.
+  assign monitor_snap = cnt_snap | scan_en;
+
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic [4*TW-1:0] tcm_bei;
     logic [TW-1:0]   tcm_bdi;
@@ -296,7 +301,7 @@ module dfr_top #(
       .tag_resync        (tag_resync[s]),
       .tag_relearn       (tag_relearn[s]),
       .ev_lof            (ev_lof),
-      .cnt_snap          (cnt_snap),
+      .cnt_snap          (monitor_snap),
       .dm_path_originate (dm_path_originate[s]),
       .dm_path_start     (dm_path_start[s]),
       .dm_tcm_originate  (dm_tcm_originate[TW*s +: TW]),

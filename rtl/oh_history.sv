@@ -39,6 +39,7 @@ module oh_history #(
   localparam int TTI_BYTE [4] = '{7, 9, 6, 3};
 
   logic [15:0]  ram_enable;
+  logic [15:0]  ram_clk;
   logic [15:0]  ram_write;
   logic [7:0]   ram_address [16];
   logic [127:0] ram_write_data [16];
@@ -58,6 +59,7 @@ module oh_history #(
   logic         hist_inflight;
   logic [3:0]   inflight_macro;
   logic         hist_clk;
+  logic         change_map_clk;
 
   logic [3:0]   priming;
   logic [3:0]   tti_changed [4];
@@ -126,6 +128,16 @@ module oh_history #(
 
     assign ram_enable[m] = rmw_busy[m] | (hist_issue & (pending_macro == 4'(m)));
     assign ram_write[m] = rmw_write;
+
+    // The macro sees a clock edge only in the cycles in which it is read or written.
+    // Its enable comes from registers of this unit through a few gates, so it arrives
+    // in time although the macro clock pins are scheduled early.
+    clock_gate u_ram_gate (
+      .clk         (clk),
+      .enable      (ram_enable[m] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (ram_clk[m])
+    );
     assign ram_write_data[m] = new_word[SLICE];
 
     always_comb begin
@@ -140,32 +152,46 @@ module oh_history #(
   end
 
   // macros
-  history_ram u_ram_s0_r0 (.clk(clk), .enable(ram_enable[0]), .write(ram_write[0]), .address(ram_address[0]), .write_data(ram_write_data[0]), .read_data(ram_read_data[0]));
-  history_ram u_ram_s0_r1 (.clk(clk), .enable(ram_enable[1]), .write(ram_write[1]), .address(ram_address[1]), .write_data(ram_write_data[1]), .read_data(ram_read_data[1]));
-  history_ram u_ram_s0_r2 (.clk(clk), .enable(ram_enable[2]), .write(ram_write[2]), .address(ram_address[2]), .write_data(ram_write_data[2]), .read_data(ram_read_data[2]));
-  history_ram u_ram_s0_r3 (.clk(clk), .enable(ram_enable[3]), .write(ram_write[3]), .address(ram_address[3]), .write_data(ram_write_data[3]), .read_data(ram_read_data[3]));
-  history_ram u_ram_s1_r0 (.clk(clk), .enable(ram_enable[4]), .write(ram_write[4]), .address(ram_address[4]), .write_data(ram_write_data[4]), .read_data(ram_read_data[4]));
-  history_ram u_ram_s1_r1 (.clk(clk), .enable(ram_enable[5]), .write(ram_write[5]), .address(ram_address[5]), .write_data(ram_write_data[5]), .read_data(ram_read_data[5]));
-  history_ram u_ram_s1_r2 (.clk(clk), .enable(ram_enable[6]), .write(ram_write[6]), .address(ram_address[6]), .write_data(ram_write_data[6]), .read_data(ram_read_data[6]));
-  history_ram u_ram_s1_r3 (.clk(clk), .enable(ram_enable[7]), .write(ram_write[7]), .address(ram_address[7]), .write_data(ram_write_data[7]), .read_data(ram_read_data[7]));
-  history_ram u_ram_s2_r0 (.clk(clk), .enable(ram_enable[8]), .write(ram_write[8]), .address(ram_address[8]), .write_data(ram_write_data[8]), .read_data(ram_read_data[8]));
-  history_ram u_ram_s2_r1 (.clk(clk), .enable(ram_enable[9]), .write(ram_write[9]), .address(ram_address[9]), .write_data(ram_write_data[9]), .read_data(ram_read_data[9]));
-  history_ram u_ram_s2_r2 (.clk(clk), .enable(ram_enable[10]), .write(ram_write[10]), .address(ram_address[10]), .write_data(ram_write_data[10]), .read_data(ram_read_data[10]));
-  history_ram u_ram_s2_r3 (.clk(clk), .enable(ram_enable[11]), .write(ram_write[11]), .address(ram_address[11]), .write_data(ram_write_data[11]), .read_data(ram_read_data[11]));
-  history_ram u_ram_s3_r0 (.clk(clk), .enable(ram_enable[12]), .write(ram_write[12]), .address(ram_address[12]), .write_data(ram_write_data[12]), .read_data(ram_read_data[12]));
-  history_ram u_ram_s3_r1 (.clk(clk), .enable(ram_enable[13]), .write(ram_write[13]), .address(ram_address[13]), .write_data(ram_write_data[13]), .read_data(ram_read_data[13]));
-  history_ram u_ram_s3_r2 (.clk(clk), .enable(ram_enable[14]), .write(ram_write[14]), .address(ram_address[14]), .write_data(ram_write_data[14]), .read_data(ram_read_data[14]));
-  history_ram u_ram_s3_r3 (.clk(clk), .enable(ram_enable[15]), .write(ram_write[15]), .address(ram_address[15]), .write_data(ram_write_data[15]), .read_data(ram_read_data[15]));
+  history_ram u_ram_s0_r0 (.clk(ram_clk[0]), .enable(ram_enable[0]), .write(ram_write[0]), .address(ram_address[0]), .write_data(ram_write_data[0]), .read_data(ram_read_data[0]));
+  history_ram u_ram_s0_r1 (.clk(ram_clk[1]), .enable(ram_enable[1]), .write(ram_write[1]), .address(ram_address[1]), .write_data(ram_write_data[1]), .read_data(ram_read_data[1]));
+  history_ram u_ram_s0_r2 (.clk(ram_clk[2]), .enable(ram_enable[2]), .write(ram_write[2]), .address(ram_address[2]), .write_data(ram_write_data[2]), .read_data(ram_read_data[2]));
+  history_ram u_ram_s0_r3 (.clk(ram_clk[3]), .enable(ram_enable[3]), .write(ram_write[3]), .address(ram_address[3]), .write_data(ram_write_data[3]), .read_data(ram_read_data[3]));
+  history_ram u_ram_s1_r0 (.clk(ram_clk[4]), .enable(ram_enable[4]), .write(ram_write[4]), .address(ram_address[4]), .write_data(ram_write_data[4]), .read_data(ram_read_data[4]));
+  history_ram u_ram_s1_r1 (.clk(ram_clk[5]), .enable(ram_enable[5]), .write(ram_write[5]), .address(ram_address[5]), .write_data(ram_write_data[5]), .read_data(ram_read_data[5]));
+  history_ram u_ram_s1_r2 (.clk(ram_clk[6]), .enable(ram_enable[6]), .write(ram_write[6]), .address(ram_address[6]), .write_data(ram_write_data[6]), .read_data(ram_read_data[6]));
+  history_ram u_ram_s1_r3 (.clk(ram_clk[7]), .enable(ram_enable[7]), .write(ram_write[7]), .address(ram_address[7]), .write_data(ram_write_data[7]), .read_data(ram_read_data[7]));
+  history_ram u_ram_s2_r0 (.clk(ram_clk[8]), .enable(ram_enable[8]), .write(ram_write[8]), .address(ram_address[8]), .write_data(ram_write_data[8]), .read_data(ram_read_data[8]));
+  history_ram u_ram_s2_r1 (.clk(ram_clk[9]), .enable(ram_enable[9]), .write(ram_write[9]), .address(ram_address[9]), .write_data(ram_write_data[9]), .read_data(ram_read_data[9]));
+  history_ram u_ram_s2_r2 (.clk(ram_clk[10]), .enable(ram_enable[10]), .write(ram_write[10]), .address(ram_address[10]), .write_data(ram_write_data[10]), .read_data(ram_read_data[10]));
+  history_ram u_ram_s2_r3 (.clk(ram_clk[11]), .enable(ram_enable[11]), .write(ram_write[11]), .address(ram_address[11]), .write_data(ram_write_data[11]), .read_data(ram_read_data[11]));
+  history_ram u_ram_s3_r0 (.clk(ram_clk[12]), .enable(ram_enable[12]), .write(ram_write[12]), .address(ram_address[12]), .write_data(ram_write_data[12]), .read_data(ram_read_data[12]));
+  history_ram u_ram_s3_r1 (.clk(ram_clk[13]), .enable(ram_enable[13]), .write(ram_write[13]), .address(ram_address[13]), .write_data(ram_write_data[13]), .read_data(ram_read_data[13]));
+  history_ram u_ram_s3_r2 (.clk(ram_clk[14]), .enable(ram_enable[14]), .write(ram_write[14]), .address(ram_address[14]), .write_data(ram_write_data[14]), .read_data(ram_read_data[14]));
+  history_ram u_ram_s3_r3 (.clk(ram_clk[15]), .enable(ram_enable[15]), .write(ram_write[15]), .address(ram_address[15]), .write_data(ram_write_data[15]), .read_data(ram_read_data[15]));
 
   // change maps, set wins over W1C
-  always_ff @(posedge clk) begin
+  // A map changes only at a compare or a clear, so its clock is gated by those.
+  clock_gate u_change_map_gate (
+    .clk         (clk),
+    .enable      (compare_valid | (|change_clear) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (change_map_clk)
+  );
+
+  always_ff @(posedge change_map_clk) begin
     if (rst) begin
       change_map <= '0;
-      ev_change <= 4'd0;
     end else begin
       for (int m = 0; m < 16; m++) begin
         change_map[16*m +: 16] <= (change_map[16*m +: 16] & ~change_clear[16*m +: 16]) | (byte_flag[m/4] & {16{compare_row == 2'(m % 4)}});
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_change <= 4'd0;
+    end else begin
       for (int s = 0; s < 4; s++) begin
         ev_change[s] <= |byte_flag[s];
       end

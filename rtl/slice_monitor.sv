@@ -98,6 +98,10 @@ module slice_monitor #(
   logic [9:0] defect_state;
   logic [9:0] defect_state_last;
 
+  logic       counter_event;
+  logic       counter_event_last;
+  logic       counter_clk;
+
   // Clears of the parity history, defects and delay measurement
   assign clear = ev_lof || (tag_sof && tag_resync);
 
@@ -204,9 +208,31 @@ module slice_monitor #(
     mfas_increment = {3'b000, tag_sof && tag_mfas_err};
   end
 
+  // Counter clock
+  // Every increment is zero outside the event cycles, so the counters need an edge only
+  // there, in the cycle after each (to add the registered increment), on a snapshot and
+  // in reset. This module has no scan enable, so the top drives cnt_snap high in shift
+  // mode and the gate takes it at its test enable.
+  assign counter_event = check_sm | check_frame | tag_sof;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_event_last <= 1'b0;
+    end else begin
+      counter_event_last <= counter_event;
+    end
+  end
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_event | counter_event_last | rst),
+    .test_enable (cnt_snap),
+    .gated_clk   (counter_clk)
+  );
+
   // Counters in register map order
   saturating_counter u_sm_bip_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (sm_bip_increment),
     .snap      (cnt_snap),
@@ -214,7 +240,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_sm_bei_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (sm_bei_increment),
     .snap      (cnt_snap),
@@ -222,7 +248,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_sm_biae_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (sm_biae_increment),
     .snap      (cnt_snap),
@@ -230,7 +256,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_sm_iae_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (sm_iae_increment),
     .snap      (cnt_snap),
@@ -238,7 +264,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_pm_bip_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (pm_bip_increment),
     .snap      (cnt_snap),
@@ -246,7 +272,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_pm_bei_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (pm_bei_increment),
     .snap      (cnt_snap),
@@ -254,7 +280,7 @@ module slice_monitor #(
   );
 
   saturating_counter u_mfas_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (mfas_increment),
     .snap      (cnt_snap),
@@ -321,6 +347,7 @@ module slice_monitor #(
   for (genvar l = 0; l < TCM_LEVELS; l++) begin : g_tcm
     tcm_monitor u_tcm_monitor (
       .clk             (clk),
+      .counter_clk     (counter_clk),
       .rst             (rst),
       .clear           (clear),
       .check           (frame_tick),

@@ -2,8 +2,10 @@
 // The level's BIP-8 byte meets the parity of two frames ago, its STAT gives IAE, LTC and
 // maintenance signals, and its DMt bit goes through its own delay measurement. The fields
 // for the backward report are combinational here and registered by the slice monitor.
+// The counters run on the slice monitor's gated counter clock.
 module tcm_monitor (
   input  logic         clk,
+  input  logic         counter_clk,
   input  logic         rst,
   input  logic         clear,
   input  logic         check,
@@ -75,7 +77,7 @@ module tcm_monitor (
   end
 
   saturating_counter u_bip_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (bip_increment),
     .snap      (snap),
@@ -83,7 +85,7 @@ module tcm_monitor (
   );
 
   saturating_counter u_bei_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (bei_increment),
     .snap      (snap),
@@ -91,7 +93,7 @@ module tcm_monitor (
   );
 
   saturating_counter u_biae_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (biae_increment),
     .snap      (snap),
@@ -99,7 +101,7 @@ module tcm_monitor (
   );
 
   saturating_counter u_iae_counter (
-    .clk       (clk),
+    .clk       (counter_clk),
     .rst       (rst),
     .increment (iae_increment),
     .snap      (snap),

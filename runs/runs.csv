@@ -48,3 +48,4 @@ signoff-09,2026-12-21 b7f9876,signoff,44.1,0.0,9.1,,0,9256.5,64649,make signoff 
 signoff-10,2026-12-21 05f0acf,signoff,44.1,0.0,9.1,,0,9256.5,64649,make signoff --record from a fresh clone of the release commit: SIGNOFF PASS dfr (route-09; 29 checks with lock) and dfr_revision3 (eco-02; 30 checks); recorded figures equal to signoff-09; 52 minutes on 15 cores
 views-05,2026-12-21 05f0acf,views,,,,,,,,hand-off views of eco-02 (written in signoff-10); LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean
 release-2.1,2026-12-21 05f0acf,signoff,44.1,0.0,9.1,,0,9256.5,64649,signoff --release on dfr_revision3 on the build of signoff-10 (eco-02): SIGNOFF PASS (31 checks; 3 not applicable); release true with nothing left unrun; record 17 of 17; frozen base layers pins pin order outline M8 M9 against release 2.0
+power-01,2026-12-21 05f0acf,power,,,,,,9256.5,64649,release 2.1 rebuilt from its commit; sign-off power check alone: 150.73 mW at the workload; macros 114.49 (64.00 added; 48.42 clock edges); outside the macros 36.24 (flops 20.12 of which counters 5.55; clock tree 6.97; hold buffers 2.11)

@@ -52,14 +52,28 @@ foreach {group offset pattern} $::scheduled_groups {
 }
 
 # Sinks behind each slice's scheduled buffers
-# Every clock pin that the buffers named macro_feed_sN drive must be one of
-# that slice's macro clock pins, so the table accounts for every scheduled sink.
+# Every clock pin that the buffers named macro_feed_sN drive, through the
+# macros' clock gates, must be one of that slice's macro clock pins, so the
+# table accounts for every scheduled sink.
+proc clock_sinks {output} {
+  set found {}
+  foreach pin [get_fanout -from $output -flat -endpoints_only] {
+    if {![get_property $pin is_clock]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend found {*}[clock_sinks [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 set sinks {}
 foreach cell [get_cells macro_feed_s*] {
   if {![regexp {macro_feed_s(\d)} [get_full_name $cell] -> slice]} continue
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach pin [get_fanout -from $output -flat -endpoints_only] {
-    if {![get_property $pin is_clock]} continue
+  foreach pin [clock_sinks $output] {
     set name [get_full_name $pin]
     if {![dict exists $scheduled $name] || [dict get $scheduled $name] ne "macro_s$slice"} {
       error "scheduled buffer [get_full_name $cell] drives $name, which is not a clock pin of macro_s$slice"

@@ -38,3 +38,29 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/force_bdi_outside_strobe.patch"
 fails = "bench"
+
+# Deliberate faults of the power-saving clock gates: a late or missing macro
+# enable and a counter gate that closes too early are caught by the bench; a
+# macro gate left open changes no function and is caught by the gate activity
+# check on the workload
+[[fault]]
+patch = "tests/faults/macro_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/macro_gate_no_readout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/macro_gate_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_gate_no_follow.patch"
+fails = "bench"
+
+[[fault]]
+name = "macro_gate_always_open"
+patch = "tests/faults/macro_gate_always_open.patch"
+command = "make gate-activity"
+says = "GATE ACTIVITY FAIL"
