@@ -23,6 +23,11 @@ export CTS_SDC_FILE = $(abspath $(FLOW_SDC))
 export CTS_MACRO_EARLY = 73
 export CTS_MACRO_TOLERANCE = 5
 
+# The sixteen macro clock gates and the four counter gates are given this
+# cell before the tree is built (cts.tcl).
+export CTS_FAST_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_FAST_GATE_PATTERNS = *u_ram_gate* *u_counter_gate*
+
 # Register groups of cts_groups.tcl are brought within this tolerance of
 # their targets (ps). A delay stage that takes a late group's sink past the
 # insertion limit is taken out again. The limit is the specification's 350 ps,
@@ -45,10 +50,14 @@ export SPARE_CLUSTER = sdfh SDFHx1_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 2 ao21 
 
 # repair after the tree
 # The tree is repaired in POST_CTS_TCL, once the port budgets follow it.
-# Hold is repaired at SS and FF with 15 ps in hand for the routed wires.
+# Hold is repaired at SS and FF with 12 ps in hand for the routed wires. A
+# scan link from one flop's QN to the next SI with no wire to speak of holds
+# about 13 ps at FF, so 15 ps in hand padded nearly every such link once the
+# gated counter branches had deepened the tree: 11.3% of the cell area went
+# to hold buffers, against 8.8% at 12 ps (cts-04).
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 12
 
 # global route
 # The upper tree (nets that reach no register or macro pin) keeps to M5 to

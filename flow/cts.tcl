@@ -88,5 +88,22 @@ foreach pin $macro_clock_pins {
 }
 puts "Clock tree: [llength $::macro_gate_pins] macro clock gates held off the tree"
 
+# Gates of the macros and the counters
+# The wrapper's ICGx2 LVT takes 90 to 130 ps at SS to a macro pin, too slow
+# for the macro schedule, and behind it the counters' branches came out 10 ps
+# later than the rest of the tree, which the builder then followed. These
+# gates get a stronger SLVT cell of the same function.
+set resized 0
+foreach pattern $::env(CTS_FAST_GATE_PATTERNS) {
+  foreach cell [get_cells $pattern -filter "ref_name =~ ICG*"] {
+    replace_cell $cell [lindex [get_lib_cells */$::env(CTS_FAST_GATE_CELL)] 0]
+    incr resized
+  }
+}
+if {$resized != 20} {
+  utl::error FLW 934 "expected 20 macro and counter clock gates, found $resized"
+}
+detailed_placement
+
 # Spare cells
 source [file join [file dirname [info script]] spare_cells.tcl]

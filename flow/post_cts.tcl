@@ -255,6 +255,10 @@ foreach {group offset pattern} $::scheduled_groups {
           break
         }
         set_dont_touch $buffer
+      }
+      # The cluster's own net is held only once its last stage is in, since a
+      # held net takes no further stage.
+      if {$stages > 0} {
         set_dont_touch [get_nets -of_objects [lindex $pins 0]]
       }
       puts [format "Clock tree: group %s cluster %d (%d pins) gets %d delay stages, %+.1f against the target" \

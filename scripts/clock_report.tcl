@@ -107,6 +107,20 @@ proc measure {} {
     dict set result through_bus_late_max_ps [tcl::mathfunc::max {*}$through_late]
   }
 
+  # Clock gates ahead of the macro pins: stages of the tree, reported for
+  # their lead on the nominal tree
+  set gates {}
+  dict for {group pins} [macro_clock_groups] {
+    foreach pin $pins {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      if {![string match ICG* [get_property $cell ref_name]]} continue
+      set gate_clock [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
+      dict set gates [get_full_name $cell] [list [late $gate_clock] [expr {[late $gate_clock] - $nominal}]]
+    }
+  }
+  dict set result macro_gates $gates
+
   set offsets {}
   foreach group [lsort [dict keys $groups]] {
     set times [lmap pin [dict get $groups $group] { late $pin }]
@@ -155,6 +169,10 @@ proc write_summary {result checks channel} {
       }
       puts $channel "$key $value"
     }
+  }
+  dict for {gate figures} [dict get $result macro_gates] {
+    lassign $figures arrival lead
+    puts $channel [format "macro_gate %s arrival_ps %.1f against_nominal_ps %+.1f" $gate $arrival $lead]
   }
   dict for {group figures} [dict get $result groups] {
     lassign $figures count arrival offset latest

@@ -64,3 +64,15 @@ name = "macro_gate_always_open"
 patch = "tests/faults/macro_gate_always_open.patch"
 command = "make gate-activity"
 says = "GATE ACTIVITY FAIL"
+
+# Release 3.0 power at the workload: at most 100 mW, and outside the macros at
+# least 10% below release 2.1's 36.239 mW (power_mw 150.727 less macro_power_mw
+# 114.489 in its sign-off power check, run power-01)
+[[goal]]
+figure = "power_mw"
+max = 100
+
+[[goal]]
+figure = "logic_power_to_release_2_1"
+value = "(power_mw - macro_power_mw) / 36.239"
+max = 0.90
