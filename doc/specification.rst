@@ -1119,12 +1119,15 @@ The clusters stand on two grids. The first covers the whole band: the core
 width (157.0 um) and the band's rows (y = 88.29 to 180.63 um, 92.3 um) are cut
 into 8 x 5 tiles of 19.6 x 18.5 um, with a cluster at the centre of each
 tile. No point of a tile is more than 9.8 + 9.2 = 19.0 um (Manhattan) from its
-centre. The second grid puts a cluster on each tile corner inside the box that
-holds the middle 80% of the CSR and APB bridge cells (10th to 90th percentile
-in x and in y), because that is where the register map, the interrupt logic
-and the status bits sit, and where every cell of the sample landed. The box
-is found on the placed design, so the count of the second grid follows the
-placement. In the release 2.0 layout it holds 10 clusters.
+centre. The second grid puts a cluster on each of the 10 inner tile corners
+nearest the centre of the box that holds the middle 80% of the CSR and APB
+bridge cells (10th to 90th percentile in x and in y), because that is where
+the register map, the interrupt logic and the status bits sit, and where
+every cell of the sample landed. The box is found on the placed design, so
+the corners follow the placement, but their count is fixed. Release 2.0 took
+every corner inside the box, which gave 10 clusters there and 9 in the first
+layout of release 3.0, so from release 3.0 the nearest 10 are taken and the
+band always holds 50 clusters.
 
 .. list-table:: Spare counts in the release 2.0 layout (50 clusters)
    :header-rows: 1
@@ -1648,6 +1651,12 @@ Targets and where they are checked
    * - a spare of every kind within 30 um, and the revision 2 sample within
        60 um, of every register
      - a project script on the routed design
+   * - power at the workload at most 100 mW, and outside the macros at most
+       90% of release 2.1's 36.24 mW (release 3.0)
+     - sign-off's power check and goals
+   * - each macro clock gate open only in its access cycles out of reset, the
+       other new gates in at most 2% of the cycles
+     - the gate activity check on the workload
    * - one payload word per cycle
      - the testbench workload run
    * - latency 6 cycles, every word exactly once

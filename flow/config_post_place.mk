@@ -39,10 +39,11 @@ export CTS_GROUP_INSERTION_LIMIT = 350
 
 # spare cells
 # spare_cells.tcl puts a cluster at the centre of each of 8 x 5 tiles of the
-# band and on each tile corner inside the CSR and APB bridge region, on free
+# band and on the 10 tile corners nearest the CSR and APB bridge region, on free
 # sites within SPARE_SEARCH_ROWS rows of the point. A cluster is kind, cell
 # and count, ties last.
 export SPARE_TILES = 8 5
+export SPARE_CONTROL_CLUSTERS = 10
 export SPARE_SEARCH_ROWS = 10
 export SPARE_CLUSTER = sdfh SDFHx1_ASAP7_75t_R 1 ao22 AO22x1_ASAP7_75t_R 2 ao21 AO21x1_ASAP7_75t_R 4 \
   nand2 NAND2x1_ASAP7_75t_R 2 nor2 NOR2x1_ASAP7_75t_R 4 buf BUFx2_ASAP7_75t_R 2 inv INVx1_ASAP7_75t_R 2 \

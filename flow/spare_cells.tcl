@@ -63,8 +63,11 @@ set control_box [list [percentile $control_x 0.1] [percentile $control_y 0.1] \
   [percentile $control_x 0.9] [percentile $control_y 0.9]]
 
 # Cluster points
-# One cluster at the centre of each tile of the band, and one on each tile
-# corner inside the control region.
+# One cluster at the centre of each tile of the band, and one on each of the
+# SPARE_CONTROL_CLUSTERS inner tile corners nearest the centre of the control
+# region. A fixed count keeps 950 spares whatever the placement: taking the
+# corners inside the box gave 10 in release 2.0 and 9 in the first layout of
+# release 3.0.
 lassign $::env(SPARE_TILES) columns tile_rows
 set tile_width [expr {double($band_x_max - $band_x_min) / $columns}]
 set tile_height [expr {double($band_y_max - $band_y_min) / $tile_rows}]
@@ -76,14 +79,18 @@ for {set j 0} {$j < $tile_rows} {incr j} {
   }
 }
 lassign $control_box control_x_min control_y_min control_x_max control_y_max
+set control_centre_x [expr {($control_x_min + $control_x_max) / 2.0}]
+set control_centre_y [expr {($control_y_min + $control_y_max) / 2.0}]
+set corners {}
 for {set j 1} {$j < $tile_rows} {incr j} {
   for {set i 1} {$i < $columns} {incr i} {
     set x [expr {$band_x_min + $i * $tile_width}]
     set y [expr {$band_y_min + $j * $tile_height}]
-    if {$x >= $control_x_min && $x <= $control_x_max && $y >= $control_y_min && $y <= $control_y_max} {
-      lappend points [list $x $y]
-    }
+    lappend corners [list [expr {hypot($x - $control_centre_x, $y - $control_centre_y)}] $x $y]
   }
+}
+foreach corner [lrange [lsort -real -index 0 $corners] 0 [expr {$::env(SPARE_CONTROL_CLUSTERS) - 1}]] {
+  lappend points [lrange $corner 1 2]
 }
 
 # Free sites
