@@ -93,7 +93,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 early-placed: $(LAYOUT_DIR)/place.done
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
-ci: test xcheck bench-tcm counters counters-sim function-checks ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm counters counters-sim gate-activity function-checks ci-flow equiv-placed early-placed
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks

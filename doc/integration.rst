@@ -13,21 +13,23 @@ connect it. Ports, budgets and registers are in the interface document
 Releases
 ========
 
-Release 2.1 is revision 3 (``CONTROL.force_bdi``, ``ID`` ``0x0DF4_0203``)
-made on the release 2.0 layout in metal only, from its spare cells. Every cell
-and the fill stand as in release 2.0, and only the masks of M1 to M7 and the
-vias V1 to V6 change, so the base masks of 2.0 serve 2.1. Release 2.0 is
-revision 2 of the design rebuilt from its RTL, with spare cells for
-metal-only fixes. Its outline, pins and pin order are exactly those
-of release 1.0 (sign-off's frozen check against the release 1.0 layout built
-from its commit), so it drops into the same place in the chip floorplan as
-the earlier releases. Revision 2 adds the MFAS re-learn status and interrupt
-of each slice and reads ``0x0DF4_0202`` in ``ID`` (the interface document's
-Revisions section). Release 1.1 carried the same function as an ECO on the
-release 1.0 layout. The figures in these notes come from the release 2.0
-layout (run route-09). Release 2.1 changes them only where the next sections
-say so (chain 7, the spare counts and the CSR read timing), and its own run
-record (eco-02) gives its timing figures.
+Release 3.0 is revision 3 (``CONTROL.force_bdi``, ``ID`` ``0x0DF4_0203``)
+rebuilt from its RTL with less power: the history macros and the slice
+counters are clocked only when they are used (specification, section Power).
+Its function, registers and ``ID`` are those of release 2.1, so software
+tells the two apart only by the release. Its outline, pins and pin order are
+exactly those of release 1.0 (sign-off's frozen check against the release
+1.0 layout built from its commit), so it drops into the same place in the
+chip floorplan as every earlier release. It is a new layout, so its masks,
+scan chains, clock arrival and port margins are its own, and the figures in
+these notes come from it (run route-10).
+
+Release 2.1 was revision 3 made on the release 2.0 layout in metal only, from
+its spare cells. Release 2.0 is revision 2 rebuilt from its RTL, with spare
+cells for metal-only fixes. Revision 2 adds the MFAS re-learn status and
+interrupt of each slice and reads ``0x0DF4_0202`` in ``ID`` (the interface
+document's Revisions section). Release 1.1 carried the same function as an
+ECO on the release 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +50,18 @@ record (eco-02) gives its timing figures.
    * - 2.1
      - 05f0acf
      - revision 3 in metal on route-09 (51 spares used, layout eco-02)
+   * - 3.0
+     - see the README
+     - revision 3 from its RTL with gated macro and counter clocks, 950 spare
+       cells, layout route-10
 
 Each release rebuilds from its own commit with ``make signoff`` (the README
 gives the commands). The chip-level changes from 1.0 to 2.0 are the ``ID``
 value, the scan chain lengths (Scan below) and the port timing figures below,
 which moved by a few picoseconds. From 2.0 to 2.1 they are the ``ID`` value,
-the new ``CONTROL`` bit and chain 7, which gains one flop. The port timing
-of 2.1 is that of 2.0, since no port register, port wire or clock buffer
-changed.
+the new ``CONTROL`` bit and chain 7, which gains one flop. From 2.1 to 3.0
+they are the power (Power below), the clock arrival at the ports, which is
+about 13 ps later at SS, the port margins and the scan chain lengths.
 
 Spare cells
 -----------
@@ -64,13 +70,11 @@ The band holds 50 clusters of spare cells (``doc/spare_cells.png``): 200
 AO21, 200 NOR2, 100 each of AO22, NAND2, INV and BUFx2, 50 scan flops and 100
 tie cells, named ``spare_*``. Their inputs are tied low and their outputs
 open, so they do nothing until a fix connects them in metal. The spare flops
-are clocked by the core tree and stay off the scan chains. Every register of
-the band has a spare of every kind within 19.3 um, and spares for a change the
-size of revision 2 within 52.6 um (specification, section Spare cells).
-Release 2.1 uses 51 of them in 15 clusters (``doc/spares_revision3.png``).
-The 899 left still give every register a spare of every kind within 30 um,
-and spares for another change of revision 2's size within the reach that the
-run record eco-02 gives.
+are clocked by the core tree and stay off the scan chains. In release 3.0
+every register of the band has a spare of every kind within 19.2 um, and
+spares for a change the size of revision 2 within 54.9 um (specification,
+section Spare cells). Release 2.1 used 51 spares of the release 2.0 layout
+(``doc/spares_revision3.png``); release 3.0 has all 950 free.
 
 Clocks
 ======
@@ -109,7 +113,7 @@ The port budgets count from the mean clock arrival at the block's registers, so
 the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
 figures below. Arrival is the insertion delay from the pin to the register's
 clock pin, midway between the early and late arrival with the 5% derate. The
-figures come from the routed layout of run route-09 with its extracted
+figures come from the routed layout of run route-10 with its extracted
 parasitics (``make port-report``), one corner per session.
 
 .. list-table::
@@ -121,24 +125,24 @@ parasitics (``make port-report``), one corner per session.
      - TT
      - FF
    * - ``clk_core``, every register
-     - 270.7
-     - 205.3
-     - 169.7
-   * - ``clk_core``, the 2,236 port registers
-     - 272.6
-     - 206.6
-     - 170.7
+     - 283.6
+     - 216.5
+     - 180.1
+   * - ``clk_core``, the 2,239 port registers
+     - 282.9
+     - 216.4
+     - 180.4
    * - ``clk_core`` port registers, earliest to latest
-     - 260.7 to 293.5
-     - 198.8 to 220.3
-     - 165.1 to 180.9
+     - 270.1 to 293.0
+     - 206.8 to 224.9
+     - 172.2 to 188.6
    * - ``pclk``, the 87 APB port registers
-     - 240.5
-     - 178.8
-     - 144.7
+     - 214.8
+     - 161.0
+     - 131.5
 
 In shift mode ``scan_clk`` reaches the registers through the same tree after
-the clock muxes, at a mean of 456.5 ps (SS) and 272.4 ps (FF) over the 7,692
+the clock muxes, at a mean of 464.0 ps (SS) and 275.3 ps (FF) over the 3,169
 registers that the timer reaches. It does not time registers behind a clock
 gate whose test enable is held at 1, so those are left out of these two
 figures. Sign-off times them.
@@ -240,7 +244,7 @@ external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
 an input it is how much earlier than the budget's minimum the neighbor's data
 may change. For an output it is the hold requirement that the neighbor's
 register may have beyond a minimum delay of 0. The figures come from run
-route-09 (``make port-report``). In shift mode every port is timed on
+route-10 (``make port-report``). In shift mode every port is timed on
 ``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
 behind clock gates, as above.
 
@@ -254,61 +258,61 @@ behind clock gates, as above.
      - shift, SS
      - shift, FF
    * - ``rx_data``, ``rx_valid``
-     - 78.3
-     - 25.3
-     - 85.1
-     - 21.7
+     - 72.7
+     - 15.8
+     - 51.1
+     - 11.4
    * - ``thru_in``
-     - 97.2
-     - 32.4
-     - 81.2
-     - 17.3
+     - 70.9
+     - 17.8
+     - 45.0
+     - 5.6
    * - APB inputs
-     - 54.5
-     - 12.8
-     - 113.3
-     - 53.0
+     - 29.3
+     - 6.5
+     - 82.6
+     - 42.6
    * - ``scan_in``
-     - 48.9
-     - 22.3
-     - 32.9
-     - 7.2
+     - 52.8
+     - 17.6
+     - 26.9
+     - 5.3
    * - ``pl_*``
-     - 111.7
-     - 49.1
-     - 105.3
-     - 51.6
+     - 97.0
+     - 47.6
+     - 116.6
+     - 53.1
    * - ``thru_out``
-     - 147.4
-     - 82.1
-     - 141.0
-     - 84.7
+     - 143.3
+     - 79.4
+     - 147.7
+     - 79.9
    * - ``bwd_*``
-     - 121.3
-     - 53.7
-     - 115.0
-     - 56.3
+     - 108.4
+     - 53.8
+     - 112.8
+     - 54.3
    * - APB outputs and ``irq``
-     - 138.2
-     - 66.6
-     - 106.8
-     - 48.0
+     - 133.4
+     - 66.4
+     - 117.2
+     - 48.3
    * - ``scan_out``
-     - 119.5
-     - 62.9
-     - 113.2
-     - 63.7
+     - 130.6
+     - 71.0
+     - 129.2
+     - 58.2
 
 Hold buffers
 ------------
 
-Hold buffers take 8.19% of the standard-cell area on run route-09, under the
-10% target: 9,351 buffers with 758.1 um2 of the 9,256.5 um2 of standard cells.
+Hold buffers take 8.62% of the standard-cell area on run route-10, under the
+10% target: 10,298 buffers with 814.6 um2 of the 9,446.9 um2 of standard cells.
 They are counted by instance in the final DEF. A hold buffer is a buffer that
 the hold repair inserted in the clock tree stage or in the ECO stage
 (instance names ``hold*``), or one of the ECO stage's delay buffers on the APB
 scan clock (``scan_clock_delay*``). The area of every standard cell counts,
-the 950 spare cells (91.1 um2) included, and fill, decap and tap cells aside
+the 950 spare cells included, and fill, decap and tap cells aside
 (``scripts/cell_shares.py``). A spare is never counted as a hold buffer.
 
 Power
@@ -322,9 +326,17 @@ The chip's M9 or bump grid should land on every strap.
 
 The block's share of the IR limit is 3% of the supply per rail, measured from
 those straps as ideal sources with 4 mW in each macro and the workload's
-activity. Sign-off measured 1.57% on ``VDD`` and 1.67% on ``VSS`` on run route-09
-(run signoff-08). Because the drops of the levels add, the chip's own grid
+activity. Sign-off measured 1.48% on ``VDD`` and 1.58% on ``VSS`` on run route-10
+(run signoff-11). Because the drops of the levels add, the chip's own grid
 drop up to the straps must fit in the chip's total budget less these 3%.
+
+At the workload's activity (sustained all-valid traffic, typical corner) the
+block draws 95.0 mW in release 3.0, against 150.7 mW in releases 1.0 to 2.1:
+66.3 mW in the macros, of which 64 mW is the 4 mW per macro that the IR
+analysis assumes, and 28.7 mW in the logic and its clock tree. The macros
+see clock edges only when they are read or written, so their real power
+depends on the overhead and readout traffic, and every macro figure is an
+estimate from a typical-only view.
 
 Hand-off views
 ==============
@@ -379,8 +391,8 @@ of every port delay, so they stand alone.
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
 and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
-results for release 2.0 are in run views-04 (``runs/route-09.rst``): LEF pins
-exact, Liberty arcs within 3.7 ps (SS), 2.6 ps (TT) and 2.3 ps (FF) of
+results for release 3.0 are in run views-06 (``runs/route-10.rst``): LEF pins
+exact, Liberty arcs within 3.5 ps (SS), 2.6 ps (TT) and 2.3 ps (FF) of
 OpenSTA, both SDCs clean.
 
 Scan
@@ -400,17 +412,17 @@ are not on the chains. The chain order comes with the stitched netlist.
    * - Chain
      - Flops
      - Data at ``scan_out``
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12
+   * - 0, 3, 6, 9
      - 803 each
      - inverted
-   * - 2, 5, 8, 11, 13, 14
+   * - 1, 2, 4, 5, 7, 8, 10 to 14
      - 804 each
      - as shifted in
    * - 15 (APB domain)
      - 95
      - inverted
 
-Chain lengths are those of run route-09, measured by the scan shift
+Chain lengths are those of run route-10, measured by the scan shift
 simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
 a pattern through every chain in 868 ``scan_clk`` cycles. The lengths follow
 the stitching by location, so they move by a flop between layouts, and a
@@ -418,8 +430,10 @@ chain of odd length inverts. In release 1.0 chains 8 and 14 held 804 flops
 and the others 803, and release 1.1 added four to chain 6 (807). Release 2.1
 stitches the ``force_bdi`` register into chain 7 as its 426th flop, so chain
 7 holds 804 flops and its data leaves ``scan_out[7]`` as shifted in, and
-patterns of release 2.0 for chain 7 do not fit 2.1. The other spare flops
-are on no chain until a fix uses one.
+patterns of release 2.0 for chain 7 do not fit 2.1. Release 3.0 is stitched
+anew, so patterns of earlier releases do not fit it. Its spare flops are on
+no chain until a fix uses one. Every clock gate, the new macro and counter
+gates included, is open in shift mode.
 
 A test runs in this order:
 
@@ -427,7 +441,7 @@ A test runs in this order:
    select ``scan_clk``, and both internal resets are held inactive, so the
    reset pins may be left as they are.
 2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
-   cycles in release 2.0, with ``scan_in`` driven and ``scan_out`` sampled
+   cycles in release 3.0, with ``scan_in`` driven and ``scan_out`` sampled
    within the 4 ns budgets on ``scan_clk``.
 3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
 4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert
@@ -500,4 +514,6 @@ The RTL is frozen at commit dd9f076, the last change to ``rtl/`` before the
 first full sign-off run. The first routed layouts and that sign-off run were
 made from the netlist that this RTL synthesizes to. From here on an RTL change
 needs a reason from a report, a review or a failing test, and the commit that
-makes it states that reason.
+makes it states that reason. Release 3.0's RTL changes (revision 3 moved into
+the source at commit baa3a82, and the clock gates at commit d0f9beb) have
+their reason in the power breakdown of release 2.1 (run power-01).

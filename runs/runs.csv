@@ -49,3 +49,7 @@ signoff-10,2026-12-21 05f0acf,signoff,44.1,0.0,9.1,,0,9256.5,64649,make signoff 
 views-05,2026-12-21 05f0acf,views,,,,,,,,hand-off views of eco-02 (written in signoff-10); LEF 2341 pins exact; Liberty arcs within 3.7 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean
 release-2.1,2026-12-21 05f0acf,signoff,44.1,0.0,9.1,,0,9256.5,64649,signoff --release on dfr_revision3 on the build of signoff-10 (eco-02): SIGNOFF PASS (31 checks; 3 not applicable); release true with nothing left unrun; record 17 of 17; frozen base layers pins pin order outline M8 M9 against release 2.0
 power-01,2026-12-21 05f0acf,power,,,,,,9256.5,64649,release 2.1 rebuilt from its commit; sign-off power check alone: 150.73 mW at the workload; macros 114.49 (64.00 added; 48.42 clock edges); outside the macros 36.24 (flops 20.12 of which counters 5.55; clock tree 6.97; hold buffers 2.11)
+cts-04,2026-12-21 d0f9beb,final,77.6,0.0,10.2,,0,9806.5,71683,first trees with the macro and counter gates: stopped on a held net in the late group; then no tap brought the macros 73 ps early behind ICGx2 LVT (89 to 127 ps a gate) and the nominal tree rose to 337.9 ps; with ICGx4 SLVT the schedule met but hold buffers took 11.28% at 15 ps in hand (8.80% at 12 ps); 931 spares in 49 clusters
+route-10,2026-12-21 7590901,final,83.1,0.0,5.1,164,0,9446.9,66895,release 3.0: gated macro and counter clocks; 95.02 mW at the workload (28.74 mW outside the macros; 20.7% below 2.1); insertion 332.2 ps; skew 34.9 ps; macros 63.1 to 78.5 ps early; hold buffers 8.62%; SLVT 4.81%; 950 spares 19.2 um; own equivalence EQUIVALENT
+signoff-11,2026-12-21 7590901,signoff,83.1,0.0,5.1,,0,9446.9,66895,make signoff --record on the working build: SIGNOFF PASS dfr (30 checks; goals 4 of 4; faults 11 of 11; frozen outline pins pin order against release 1.0); mutants 29 of 30 and 20 of 20
+views-06,2026-12-21 7590901,views,,,,,,,,hand-off views of route-10; LEF 2341 pins exact; Liberty arcs within 3.5 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean

@@ -1,31 +1,17 @@
 name,figure,value
 dfr,bench_cycles,12404
 dfr,bench_words_per_cycle,1
-dfr,cell_area_um2,9256.52
+dfr,cell_area_um2,9446.92
 dfr,core_area_um2,14495.3
 dfr,die_area_um2,43376.3
 dfr,excepted_endpoints,188
 dfr,exceptions,14
-dfr,hold_slack_ns,0.009132
+dfr,hold_slack_ns,0.00513
+dfr,logic_power_to_release_2_1,0.793047
 dfr,max_delays_ns,0.888889
 dfr,period_ns,0.888889
-dfr,power_mw,150.721
-dfr,setup_slack_ns,0.087691
-dfr,synth_cells,47903
-dfr,timed_endpoints,55303
-dfr,wire_length_um,826047
-dfr_revision3,bench_cycles,12404
-dfr_revision3,bench_words_per_cycle,1
-dfr_revision3,cell_area_um2,9256.52
-dfr_revision3,core_area_um2,14495.3
-dfr_revision3,die_area_um2,43376.3
-dfr_revision3,excepted_endpoints,188
-dfr_revision3,exceptions,14
-dfr_revision3,hold_slack_ns,0.009051
-dfr_revision3,max_delays_ns,0.888889
-dfr_revision3,period_ns,0.888889
-dfr_revision3,power_mw,150.727
-dfr_revision3,setup_slack_ns,0.044128
-dfr_revision3,synth_cells,47950
-dfr_revision3,timed_endpoints,55307
-dfr_revision3,wire_length_um,827326
+dfr,power_mw,95.0178
+dfr,setup_slack_ns,0.083123
+dfr,synth_cells,49416
+dfr,timed_endpoints,53691
+dfr,wire_length_um,822413
