@@ -138,5 +138,13 @@ mutant survives, bit 0 of the constant in ``tag_row == ROW`` for macro
 macro's output until the row 3 compare, at the same MFAS, so the compare
 still sees the right old word; only a history readout of that macro between
 the two overhead words would show it. The locked testbench makes no such
-readout, and no project test that does has been written yet. The DRC deck
-ran on 92 of the 459 windows. ATPG was not run.
+readout. The project's extra bench ``tests/benches/history_window_tb.sv``,
+written afterwards from the specification, makes twelve readouts of the row 3
+macros between the row 2 and row 3 overhead words, with row 3 overhead that
+follows the MFAS, and then checks the change maps, the change interrupt and
+the words read. On this RTL it passes (also from random register starts);
+with the mutant it fails on macro 3's change map. ``signoff run --only
+design,bench,mutants`` with it passed, and mutant 30 is caught by
+``history_window_tb`` (30 of 30; 29 of 30 by the locked bench alone, which
+is what binds at a release). Its gatesim and coverage checks passed too. The
+DRC deck ran on 92 of the 459 windows. ATPG was not run.

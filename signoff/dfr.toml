@@ -76,3 +76,11 @@ max = 100
 figure = "logic_power_to_release_2_1"
 value = "(power_mw - macro_power_mw) / 36.239"
 max = 0.90
+
+# A history readout between the row 2 and row 3 overhead words, with row 3
+# overhead that changes from one MFAS to the next: with the macros' clocks
+# gated, a read at the wrong overhead word shows only there
+[[extra_bench]]
+top = "history_window_tb"
+files = ["tests/benches/history_window_tb.sv"]
+plusargs = []

@@ -157,13 +157,16 @@ check, the spare-cell check), the project's own equivalence run on the
 routed release 3.0 netlist (EQUIVALENT), and the full sign-off of release 3.0 in both modes (signoff-11).
 
 Open: no row in `signoff/pending` or `tb/pending`. One mutant of
-sign-off's draw survives (29 of 30 caught, above the 85% bar): bit 0 of the
-row constant that selects macro (slice 0, row 3) for its overhead read. With
-the macro's clock gated, the word read by mistake at row 2 stays on its
-output until the row 3 compare at the same MFAS, so only a history readout of
-that macro between the two overhead words would show the fault. The locked
-testbench makes no such readout, and the project has not yet written a test
-that does. Figures on macro paths and macro power are estimates,
+sign-off's draw survives the locked testbench (29 of 30 caught, above the 85%
+bar): bit 0 of the row constant that selects macro (slice 0, row 3) for its
+overhead read. With the macro's clock gated, the word read by mistake at row
+2 stays on its output until the row 3 compare at the same MFAS, so only a
+history readout of that macro between the two overhead words shows the
+fault. The project's own bench `tests/benches/history_window_tb.sv`, written
+from the specification after signoff-11 and run by sign-off as an extra
+bench, makes twelve such readouts and catches it (30 of 30 with both
+benches). At a release only the locked testbench counts, so the release run
+still reports 29 of 30. Figures on macro paths and macro power are estimates,
 because the macro views are typical only, and the DRC deck samples 92 of the
 die's 459 windows. Capture in scan test is not a timed mode, and no ATPG was
 run, so no pattern set exists for release 3.0's chains. The word parity group
