@@ -51,7 +51,7 @@ ECO on the release 1.0 layout.
      - 05f0acf
      - revision 3 in metal on route-09 (51 spares used, layout eco-02)
    * - 3.0
-     - see the README
+     - be0df19
      - revision 3 from its RTL with gated macro and counter clocks, 950 spare
        cells, layout route-10
 

@@ -53,3 +53,5 @@ cts-04,2026-12-21 d0f9beb,final,77.6,0.0,10.2,,0,9806.5,71683,first trees with t
 route-10,2026-12-21 7590901,final,83.1,0.0,5.1,164,0,9446.9,66895,release 3.0: gated macro and counter clocks; 95.02 mW at the workload (28.74 mW outside the macros; 20.7% below 2.1); insertion 332.2 ps; skew 34.9 ps; macros 63.1 to 78.5 ps early; hold buffers 8.62%; SLVT 4.81%; 950 spares 19.2 um; own equivalence EQUIVALENT
 signoff-11,2026-12-21 7590901,signoff,83.1,0.0,5.1,,0,9446.9,66895,make signoff --record on the working build: SIGNOFF PASS dfr (30 checks; goals 4 of 4; faults 11 of 11; frozen outline pins pin order against release 1.0); mutants 29 of 30 and 20 of 20
 views-06,2026-12-21 7590901,views,,,,,,,,hand-off views of route-10; LEF 2341 pins exact; Liberty arcs within 3.5 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean
+signoff-12,2026-12-21 be0df19,signoff,83.1,0.0,5.1,,0,9446.9,66895,make signoff --record from a fresh clone of the release commit: SIGNOFF PASS dfr (30 checks with lock); layout byte for byte equal to route-10; recorded figures equal to signoff-11; 47 minutes on 15 cores
+release-3.0,2026-12-21 be0df19,signoff,83.1,0.0,5.1,,0,9446.9,66895,signoff --release on the build of signoff-12: SIGNOFF PASS (31 checks; 3 not applicable); release true with nothing left unrun; record 18 of 18; power 95.02 mW; goals 4 of 4; faults 11 of 11; mutants 29 of 30 with the locked bench

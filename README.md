@@ -22,7 +22,15 @@ fifteen counters share one gate that opens only around their event cycles
 release 2.1's 150.73 mW, and 28.74 mW outside the macros against 36.24 mW
 (20.7% lower). `ID` is unchanged, because software sees no change, so
 release 3.0 is told apart from release 2.1 only by its release record and
-commit. `make signoff SIGNOFF_ARGS=--record` on the working build of commit 7590901 rebuilt every stage, passed the own checks and ended in SIGNOFF PASS with every goal met (run signoff-11, layout route-10). The run from a clean checkout of the release commit and the release run are recorded in `runs/release-3.0.rst`. No row stands in `signoff/pending` or `tb/pending`; what was not run or is an estimate is listed below.
+commit. Release 3.0 is commit be0df19. `make signoff SIGNOFF_ARGS=--record` on the
+working build of commit 7590901 rebuilt every stage, passed the own checks
+and ended in SIGNOFF PASS with every goal met (run signoff-11, layout
+route-10). The same from a clean checkout of be0df19 rebuilt the layout byte
+for byte and passed again with equal recorded figures (signoff-12), and
+`signoff run signoff/dfr.toml --release` on that build passed with nothing
+left unrun and all 18 recorded figures matching (`runs/release-3.0.rst`). No
+row stands in `signoff/pending` or `tb/pending`; what was not run or is an
+estimate is listed below.
 
 Release 2.1 (commit 05f0acf) was revision 3 made in metal only on the
 release 2.0 layout, from 51 of its spare cells (`doc/spares_revision3.png`).
@@ -75,7 +83,8 @@ Runs: release 1.0 from route-06 and signoff-06 (commit 2dd2fbc), release 1.1
 from eco-01 and signoff-07 (commit 62ed15a), release 2.0 from route-09 and
 signoff-08 (commit 8db8f31), release 2.1 from eco-02 and signoff-09 (commit
 b7f9876), repeated by signoff-10 on commit 05f0acf, and release 3.0 from
-route-10 and signoff-11 (commit 7590901). Setup, hold, power, IR, DRC,
+route-10 and signoff-11 (commit 7590901), repeated by signoff-12 and
+release-3.0 on commit be0df19. Setup, hold, power, IR, DRC,
 LVS, coverage and mutants are sign-off's figures, the clock, share and spare
 figures the own checks on the same layout. The scheduled offsets of release
 3.0 are the macro slices (63.1 to 78.5 ps early), the rotator's offset copies
