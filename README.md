@@ -22,8 +22,8 @@ fifteen counters share one gate that opens only around their event cycles
 release 2.1's 150.73 mW, and 28.74 mW outside the macros against 36.24 mW
 (20.7% lower). `ID` is unchanged, because software sees no change, so
 release 3.0 is told apart from release 2.1 only by its release record and
-commit. Release 3.0 is commit be0df19. `make signoff SIGNOFF_ARGS=--record` on the
-working build of commit 7590901 rebuilt every stage, passed the own checks
+commit. Release 3.0 is commit be0df19. `make signoff SIGNOFF_ARGS=--record`
+on the working build of commit 7590901 rebuilt every stage, passed the own checks
 and ended in SIGNOFF PASS with every goal met (run signoff-11, layout
 route-10). The same from a clean checkout of be0df19 rebuilt the layout byte
 for byte and passed again with equal recorded figures (signoff-12), and
@@ -48,9 +48,9 @@ release 2.0 (route-09, run signoff-08), `git checkout 05f0acf && make
 signoff` gives release 2.0 and then release 2.1 (eco-02, run signoff-10), and
 `make signoff` on this tree gives release 3.0 (route-10). Each needs the same
 tools as today, and the ECO releases also need `patch`. The sign-off of an
-earlier release now ends in SIGNOFF FAIL on the lock check alone, because
-the specification's locked testbench is now revision 3's and their own
-benches are older.
+earlier release at its own commit now fails the lock check, because the
+specification's locked testbench is now revision 3's and their own benches
+are older; those runs were not repeated here.
 
 ## Targets and results
 
