@@ -53,7 +53,8 @@ Runs and verdicts
   clean: VIEWS PASS).
 * CI (``.ci/run``, ``make ci``, now with the gate activity check) passed on a
   fresh clone of be0df19 with an empty HOME in 15 minutes, beside the
-  sign-off run.
+  sign-off run, and on a fresh clone of 3825e54 (with the extra bench) in 9
+  minutes.
 
 What each change saved
 ----------------------
