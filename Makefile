@@ -4,6 +4,11 @@ BUILD_DIR ?= build
 LAYOUT_DIR ?= $(BUILD_DIR)/layout
 PYTHON ?= python3
 
+# clk_core period in ps that synthesis and layout close at (the 1.25 GHz grade).
+# Sign-off times the same layout at 1.125 GHz as well (signoff/dfr.toml).
+CLK_CORE_PERIOD ?= 800
+export CLK_CORE_PERIOD
+
 .PHONY: all synth floorplan place cts route eco final views ci-flow check-floorplan check-place congestion early
 
 all: final
@@ -28,7 +33,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-FLOW_SETTINGS = $(NUM_CORES)
+FLOW_SETTINGS = $(NUM_CORES) $(CLK_CORE_PERIOD)
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/scan_swap.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/flow.mk
@@ -39,6 +44,8 @@ ROUTE_INPUTS = $(LAYOUT_DIR)/cts.stamp
 ECO_INPUTS = $(LAYOUT_DIR)/route.stamp $(sort $(wildcard flow/eco*.tcl))
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.stamp $(sort $(wildcard flow/final*.tcl))
 
+$(eval $(call content_stamp,$(SYNTH_DIR)/period.stamp,,$(CLK_CORE_PERIOD)))
+$(SYNTH_RUN)/dfr_top.v: $(SYNTH_DIR)/period.stamp
 $(eval $(call content_stamp,$(LAYOUT_DIR)/floorplan.stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS)))
 $(eval $(call content_stamp,$(LAYOUT_DIR)/place.stamp,$(PLACE_INPUTS),))
 $(eval $(call content_stamp,$(LAYOUT_DIR)/cts.stamp,$(CTS_INPUTS),))
@@ -91,6 +98,7 @@ equiv-placed: $(LAYOUT_DIR)/place.done
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/place/dfr_top.v
 
 early-placed: $(LAYOUT_DIR)/place.done
+	signoff run signoff/dfr_1g25.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early-1g25
 	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
 
 ci: test xcheck bench-tcm counters counters-sim gate-activity function-checks ci-flow equiv-placed early-placed
@@ -186,10 +194,14 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	@echo "check-views failed on each broken view"
 
 # Every stage from the netlist to GDS and the views, the own checks, then the
-# full sign-off. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# full sign-off of the one layout at both speed grades, 1.25 GHz first.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: views own-checks release-1.0-layout
-	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/dfr_1g25.toml --out $(SIGNOFF_OUT)/dfr_1g25 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Release 1.0's final layout, built from its commit in a folder of its own, for
 # sign-off's frozen check of outline, pins and pin order (tag release-1.0)

@@ -1,7 +1,12 @@
 # Functional mode of dfr_top (ps, fF)
 
 # clk_core
-create_clock -name clk_core -period 888.889 [get_ports clk_core]
+# The speed grade sets the period: 888.889 ps at 1.125 GHz, 800 ps at 1.25 GHz.
+if {![info exists ::env(CLK_CORE_PERIOD)]} {
+  error "CLK_CORE_PERIOD (clk_core period in ps) is not set"
+}
+set clk_core_period $::env(CLK_CORE_PERIOD)
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -82,7 +87,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # period, so both domains see an edge within one fast cycle of each other,
 # and is left without a hold check, because the chains resolve the sampling.
 set raw_resets [get_ports {core_rst_n presetn}]
-set_max_delay -ignore_clock_latency -from $raw_resets 888.889
+set_max_delay -ignore_clock_latency -from $raw_resets $clk_core_period
 set_false_path -hold -from $raw_resets
 
 # Crossings between pclk and clk_core
@@ -91,7 +96,7 @@ set_false_path -hold -from $raw_resets
 # wire and logic delay to one clk_core period keeps the held words settled
 # before their qualifier leaves its synchronizer, and hold has no meaning
 # between unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] 888.889
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] 888.889
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core] $clk_core_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk] $clk_core_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

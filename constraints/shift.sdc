@@ -53,6 +53,9 @@ set_case_analysis 0 [get_ports {clk_core pclk}]
 # core_rst_n and presetn still reach the first stage of the reset_sync
 # chains, whose outputs scan_mode holds inactive. They stay bounded to one
 # clk_core period as in functional mode, without a hold check.
+if {![info exists ::env(CLK_CORE_PERIOD)]} {
+  error "CLK_CORE_PERIOD (clk_core period in ps) is not set"
+}
 set raw_resets [get_ports {core_rst_n presetn}]
-set_max_delay -ignore_clock_latency -from $raw_resets 888.889
+set_max_delay -ignore_clock_latency -from $raw_resets $::env(CLK_CORE_PERIOD)
 set_false_path -hold -from $raw_resets

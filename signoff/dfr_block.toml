@@ -1,13 +1,17 @@
-# Bangkok-DFR sign-off settings shared by release 1.0 and revision 2
+# Bangkok-DFR sign-off settings shared by both speed grades
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+# one final layout for both grades
+[files]
+synth = "build/synth/dfr_top.v"
+def = "build/layout/final/dfr_top.def"
+gds = "build/layout/final/dfr_top.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The chip's floorplan places sixteen of these blocks, so outline, pins and pin
+# order are held to release 1.0's layout, built from its commit.
+[frozen]
+start = "build/release-1.0/dfr_top.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the chip floorplan places sixteen blocks of the release 1.0 outline and pins"
 
 # port drivers and loads from the plan
 [[timing.port]]
@@ -88,3 +92,62 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Deliberate faults of the force_bdi logic (revision 3), each caught by the bench
+[[fault]]
+patch = "tests/faults/force_bdi_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_no_strobe.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_read_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_path_unforced.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_tcm_level0_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/force_bdi_outside_strobe.patch"
+fails = "bench"
+
+# Deliberate faults of the power-saving clock gates: a late or missing macro
+# enable and a counter gate that closes too early are caught by the bench; a
+# macro gate left open changes no function and is caught by the gate activity
+# check on the workload
+[[fault]]
+patch = "tests/faults/macro_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/macro_gate_no_readout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/macro_gate_no_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/counter_gate_no_follow.patch"
+fails = "bench"
+
+[[fault]]
+name = "macro_gate_always_open"
+patch = "tests/faults/macro_gate_always_open.patch"
+command = "make gate-activity"
+says = "GATE ACTIVITY FAIL"
+
+# A history readout between the row 2 and row 3 overhead words, with row 3
+# overhead that changes from one MFAS to the next: with the macros' clocks
+# gated, a read at the wrong overhead word shows only there
+[[extra_bench]]
+top = "history_window_tb"
+files = ["tests/benches/history_window_tb.sv"]
+plusargs = []

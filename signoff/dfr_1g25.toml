@@ -1,0 +1,20 @@
+# Bangkok-DFR sign-off at 1.25 GHz: flat, one level
+include = ["signoff/dfr_1g25.limits.toml", "signoff/dfr_block.toml"]
+design = "design.json"
+
+# modes, with clk_core at 1.25 GHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD = "800" }
+
+# Power at the workload at 1.25 GHz: at most 104 mW, the 64 mW that sign-off
+# adds for the macros plus release 3.0's 36 mW outside them scaled by 1.25/1.125
+[[goal]]
+figure = "power_mw"
+max = 104
