@@ -83,6 +83,8 @@ $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/final.stamp $(LAYOUT_DIR)/eco.done
 # SPEF is therefore that one extraction under the corner's name.
 VIEWS_DIR = $(LAYOUT_DIR)/views
 VIEW_CORNERS = slow typical fast
+# One SDC per mode for each speed grade: clk_core period (ps) and file suffix
+VIEW_GRADES = 888.889: 800:_1g25
 
 $(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/final.done
 	mkdir -p $(VIEWS_DIR)
@@ -102,11 +104,15 @@ $(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/final.done
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/dfr_top_$$corner.spef || exit 1; \
 	done
-	for mode in func shift; do \
-	  LAYOUT_DEF=$(abspath $(LAYOUT_DIR))/final/dfr_top.def LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef \
-	    LAYOUT_SDC=$(abspath constraints)/$$mode.sdc VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/dfr_top_$$mode.sdc \
-	    openroad -no_splash -exit scripts/write_view_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
-	  test -s $(VIEWS_DIR)/dfr_top_$$mode.sdc || exit 1; \
+	for grade in $(VIEW_GRADES); do \
+	  period=$${grade%%:*}; suffix=$${grade#*:}; \
+	  for mode in func shift; do \
+	    CLK_CORE_PERIOD=$$period LAYOUT_DEF=$(abspath $(LAYOUT_DIR))/final/dfr_top.def \
+	      LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef LAYOUT_SDC=$(abspath constraints)/$$mode.sdc \
+	      VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/dfr_top_$$mode$$suffix.sdc \
+	      openroad -no_splash -exit scripts/write_view_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode$$suffix.log 2>&1 || exit 1; \
+	    test -s $(VIEWS_DIR)/dfr_top_$$mode$$suffix.sdc || exit 1; \
+	  done; \
 	done
 	touch $@
 
