@@ -64,11 +64,35 @@ module fas_search (
 
       group_hit[g] = below;
       group_index[3*g +: 3] = '0;
-      group_mfas[8*g +: 8] = '0;
       for (int j = 0; j < 8; j++) begin
         group_index[3*g +: 3] = group_index[3*g +: 3] | ({3{lowest[j]}} & 3'(j));
-        group_mfas[8*g +: 8] = group_mfas[8*g +: 8] | ({8{lowest[j]}} & mfas_candidate[8*g+j]);
       end
+    end
+  end
+
+  // MFAS byte of the lowest match in each group, 0 without one
+  // The byte is picked by three levels of two-way selects, pairs, then quads, then
+  // the group, so each late match bit passes three selects instead of a priority
+  // chain and an eight-way OR. This path limits the clock at 1.25 GHz.
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      logic [3:0] pair_hit;
+      logic [7:0] pair_mfas [4];
+      logic [1:0] quad_hit;
+      logic [7:0] quad_mfas [2];
+
+      for (int p = 0; p < 4; p++) begin
+        pair_hit[p] = match[8*g+2*p] | match[8*g+2*p+1];
+        pair_mfas[p] = match[8*g+2*p] ? mfas_candidate[8*g+2*p]
+                                      : ({8{match[8*g+2*p+1]}} & mfas_candidate[8*g+2*p+1]);
+      end
+
+      for (int q = 0; q < 2; q++) begin
+        quad_hit[q] = pair_hit[2*q] | pair_hit[2*q+1];
+        quad_mfas[q] = pair_hit[2*q] ? pair_mfas[2*q] : pair_mfas[2*q+1];
+      end
+
+      group_mfas[8*g +: 8] = quad_hit[0] ? quad_mfas[0] : quad_mfas[1];
     end
   end
 
