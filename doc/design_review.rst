@@ -37,7 +37,15 @@ enable's setup at SS and hold at FF at a gate ahead of the early macro pins,
 shift and capture, every case of the counter gate, and the power budget. It
 gave G1 and G2, and found the readout, the read-modify-write, the enable
 timing, scan, reset, the counters' values and the budget as the plan gave
-them.
+them. The plan of the 1.25 GHz speed grade (specification, section Speed
+grade) was reviewed before its first layout, from the requirements and that
+plan alone, on worked cases: release 3.0's worst path at 800 ps, the macro
+read into the compare with the macro clock 60 to 80 ps early, a macro gate's
+enable at SS and FF, the CSR read multiplexer, the BIP-8 word-parity and TCM
+counter loops, the through-bus at exactly two cycles, the ``pl_`` and ``rx_``
+port registers at 445 and 355 ps, shift mode at 10 ns and power at both
+clocks. It gave T1 to T9, and found every named case holding on release
+3.0's layout at 800 ps, the macro paths as estimates.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -415,3 +423,86 @@ in ``runs/``, not here.
        pin is timed by sign-off's gating check, and the clock report gives
        its arrival for each macro.
      - clock report, sign-off slack (gating)
+   * - T1
+     - The grade asks for hold at SS, TT and FF in both modes, and the plan
+       and the offset table give SS and FF only, although TT is the one
+       corner at which the macro's view is valid.
+     - medium
+     - Sign-off's slack check times every mode at SS, TT and FF in both
+       configurations, and the plan now says so. The offset table keeps the
+       SS and FF figures that the deliverable asks for.
+     - sign-off slack in ``signoff/dfr.toml`` and ``signoff/dfr_1g25.toml``
+   * - T2
+     - The slack predictions come from release 3.0's layout, but 4.0 is a
+       rebuild, and class slack has moved by 16 to 49 ps between rebuilds.
+       The CSR read (+17.4 ps) and the history readout (+25.9 ps) lie inside
+       that swing, and the plan ranked the counters (+34.3 ps) as the
+       tightest class after the aligner.
+     - medium
+     - The ranking is corrected. The grade is judged on the rebuilt layout,
+       whose classes are timed again, and the CSR read gets a late
+       ``rsp_rdata`` offset if the rebuild leaves it short.
+     - endpoint classes and feedback classes on the first 800 ps route,
+       sign-off at both periods
+   * - T3
+     - The word-parity group at +20 ps passes 350 ps with 3.0's mean
+       (306.2 ps) and spread (24.5 ps), and the tree's smallest delay stage
+       is about 30 ps, so +20 ps cannot be reached. At +10 ps the class
+       keeps about 45 ps.
+     - low
+     - Planned at +10 ps, with whatever the tree reaches at or above that.
+     - clock report and offset table of the rebuild
+   * - T4
+     - The macro read margin at 800 ps (97.9 ps) uses the typical view with
+       a 10% derate. The kit's SS to TT ratio of 1.36 to 1.41 would make the
+       macro 56 to 68 ps slower and leave about 30 to 42 ps, and about 48 ps
+       on the inputs.
+     - low (estimate)
+     - The plan gives both figures and keeps the macro paths marked as
+       estimates. No scaled-view timing run was made.
+     - sign-off slack (macro paths as estimates)
+   * - T5
+     - The Power section's budget for the macro gate enable (a 100 to 120 ps
+       lead and about 250 ps of logic) is stale. route-10 has a 121 to
+       139 ps lead and about 550 ps of logic, so every extra picosecond of
+       lead comes off a path with 44.3 ps at 800 ps.
+     - low
+     - The Power section now gives the measured lead and slack. The clock
+       report gives each gate's lead, and sign-off's gating check times the
+       enable at both periods.
+     - clock report, sign-off slack (gating)
+   * - T6
+     - The only failing port path comes from the project's own constraint:
+       ``scan_in[15]`` keeps the west edge's 355 ps budget on ``clk_core`` in
+       the functional mode and feeds a ``pclk`` flop, where it carries
+       nothing.
+     - low
+     - Kept, with the reason written in the plan: every port keeps a budget
+       in every mode, and the layout closes the path.
+     - sign-off slack and constrained, functional mode at 800 ps
+   * - T7
+     - The power estimate called the 36 mW of the goal release 3.0's power
+       outside the macros, which is 28.74 mW, and did not say at which
+       period the workload's activity is taken.
+     - low
+     - The plan gives 3.0's measured 28.74 mW and says that sign-off's power
+       check simulates the workload at each configuration's own period. The
+       104 mW goal is the grade's and stays.
+     - sign-off power and goals in both configurations
+   * - T8
+     - Sizing and SLVT for setup at 800 ps also speed cells at FF. The lock
+       offset paths have 10.0 ps of FF hold, so a few swaps there could put
+       hold buffers on up to 568 coarse rotator registers (suspected).
+     - medium
+     - The rebuild's run record reads the hold-buffer share and the lock
+       class's FF hold. The hold margin stays 12 ps.
+     - cell shares script, feedback classes at FF on the rebuild
+   * - T9
+     - The MFAS tree still ends in a select behind an OR of the late match
+       bits, so its gain is nearer 5 to 20 ps than 55 ps (suspected), and no
+       equivalence of the new ``fas_search`` against 3.0's was planned.
+     - low
+     - The plan gives 5 to 55 ps. The two modules were proved equal by a SAT
+       miter, which failed on a copy with the group select swapped, and the
+       locked testbench passes unchanged.
+     - module miter, endpoint classes on the rebuild

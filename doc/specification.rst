@@ -1370,9 +1370,10 @@ behind the gate, arrive 60 to 80 ps ahead of the nominal tree as before
 (Clock tree). The gate's own clock pin is then about 100 to 120 ps ahead of
 the nominal tree at SS. The enable leaves registers on the nominal tree, so
 its setup at the gate has the period less that lead, the 25 ps uncertainty
-and the gate's setup, about 700 ps, for a clock-to-output and about eight
-levels of gates (about 250 ps at SS). Its hold at FF gains the same lead, so no hold
-buffer is expected on it. The macro input paths keep their schedule, since
+and the gate's setup. On route-10 the lead came out at 121 to 139 ps and the
+enable's logic at about 550 ps at SS, which left 133.2 ps at 888.9 ps and
+44.3 ps at 800 ps, so every picosecond of extra lead comes off this path.
+Its hold at FF gains the same lead, so no hold buffer is expected on it. The macro input paths keep their schedule, since
 what is scheduled is the macro pin's arrival, with the gate in the path.
 
 Counter clock gates
@@ -1621,6 +1622,276 @@ the used spares taken out: every register must still have a spare of each
 kind within 30 um, and the reach of another fix the size of revision 2 is
 reported, since the fix's own spares leave less within reach where it used
 them.
+
+Speed grade
+===========
+
+Release 4.0 is one layout for two chips. The next switch chip runs
+``clk_core`` at 1.25 GHz (800 ps), and the current one stays at 1.125 GHz
+(888.9 ps). The same final layout must pass sign-off at both periods, at SS
+(0.63 V, 100 C), with everything else unchanged: function, registers, ``ID``,
+outline, pins, pin order, port budgets in picoseconds, uncertainty, and every
+other target. The functional SDC takes the period from ``CLK_CORE_PERIOD``
+(ps), which each sign-off configuration sets for its mode, so there is one
+copy of the constraints. Synthesis and layout close at 800 ps, and the
+1.125 GHz grade then has 88.9 ps more on every path of one period.
+
+Release 3.0 at 800 ps
+---------------------
+
+Before any change, the release 3.0 layout (route-10) was timed at 800 ps with
+its extracted parasitics at SS in the functional mode
+(``scripts/setup_endpoints.tcl`` and ``scripts/endpoint_classes.py``). That
+session reads 3.0's worst path 7.7 ps worse than sign-off did (sign-off gave
++83.1 ps at 888.9 ps, so -5.8 ps at 800 ps), because it uses the flow's
+extraction. Six endpoints fail:
+
+.. list-table:: Failing setup endpoints of route-10 at 800 ps (SS, ps)
+   :header-rows: 1
+   :widths: 16 40 8 10 10 8 8
+
+   * - Unit
+     - Paths
+     - Count
+     - Worst
+     - Total
+     - Depth
+     - Wire
+   * - frame aligner
+     - window word to the registered MFAS byte of a search group
+       (``window_older`` to ``group_mfas``)
+     - 5
+     - -13.5
+     - -47.8
+     - 17
+     - 8.0
+   * - APB bridge
+     - ``scan_in[15]`` to the serial input of the APB chain's first flop
+     - 1
+     - -5.1
+     - -5.1
+     - 5
+     - 38.8
+
+The worst path is logic, not wire. It has 684.6 ps in 17 cells and 8.0 ps in
+wires. It runs from the window through the byte flags, the six-byte
+pattern, the four-slice match, the priority chain that finds the lowest
+match in a group of eight offsets, and an eight-way AND-OR of the candidate
+MFAS bytes. The ``group_index`` registers share all of it except the last
+four levels and keep +42.2 ps, which puts the MFAS selection at about 55 ps.
+The ``scan_in[15]`` path exists only in the functional mode, where the scan
+ports carry the west edge's 355 ps budget on ``clk_core``. Its first flop is
+on ``pclk``, so the path is bounded by the one-period delay limit between the
+two clocks and loses 88.9 ps with the period.
+
+Within 60 ps of failing at 800 ps there are 189 endpoints in these classes:
+
+.. list-table:: Near-critical classes of route-10 at 800 ps (SS, ps)
+   :header-rows: 1
+   :widths: 48 10 10 12
+
+   * - Class
+     - Count
+     - Worst
+     - Depth
+   * - frame aligner search results (MFAS, index, offset match)
+     - 80
+     - -13.5
+     - 8 to 17
+   * - CSR read multiplexer (``access_word`` to ``rsp_rdata``)
+     - 11
+     - +17.4
+     - 12 to 16
+   * - history readout (``inflight_macro`` to ``hist_data``)
+     - 31
+     - +25.9
+     - 8 to 14
+   * - slice monitor counters, increment and count loops
+     - 65
+     - +34.3
+     - 7 to 19
+   * - macro clock gate enable (``tag_row`` to ``u_ram_gate``)
+     - 1
+     - +44.3
+     - 9
+
+The one-cycle feedback classes and the macro paths, timed the same way with
+``scripts/feedback_paths.tcl``, are all positive at 800 ps:
+
+.. list-table:: Feedback classes of route-10 at 800 ps (ps)
+   :header-rows: 1
+   :widths: 50 12 12
+
+   * - Worst path of the class
+     - SS setup
+     - FF hold
+   * - BIP-8: tag stage to word parity (word parity 17 ps late)
+     - 52.3
+     - 21.6
+   * - BIP-8: accumulator to itself
+     - 534.7
+     - 15.8
+   * - lock offset: offset copies to coarse rotator stage
+     - 54.7
+     - 10.0
+   * - history: compare control to change maps
+     - 37.3
+     - 30.4
+   * - history: macro read data to change maps (estimate)
+     - 97.9
+     - 212.9
+   * - counters: count to itself
+     - 34.4
+     - 12.7
+
+No port path other than ``scan_in[15]`` comes within 60 ps. The ``pl_`` outputs
+keep 355 ps from the register's mean clock edge to the pin at 800 ps, the
+``rx_`` inputs 445 ps, and each through-bus stage is a flop at the pin, so
+the budget that shrinks is the 150 um run between the two stages, which has
+more than 60 ps left.
+
+Changes and what each should buy
+--------------------------------
+
+Only two classes fail, and both fail by less than 15 ps, so the grade is
+reached with the 3.0 floorplan, tree and schedule, one RTL change and a flow
+that closes at 800 ps. After the aligner, the classes with the least slack on
+route-10 are the CSR read multiplexer (+17.4 ps), the history readout
+(+25.9 ps) and the counters' self-loops (+34.3 ps), which no offset can move.
+The rebuild has a new netlist, placement, tree and hold repair, and class
+slack has moved by 16 to 49 ps between earlier rebuilds. So the figures above
+only rank the causes, and the grade is judged on the rebuilt layout, whose
+classes are timed again in its run record. If the rebuild leaves the CSR read
+multiplexer short, the ``rsp_rdata`` registers get a late offset. Every path
+out of them is a crossing into ``pclk`` bounded without clock latency, so a
+later clock costs those paths nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Change
+     - Cause in the paths
+     - Slack it should buy
+     - Power
+   * - MFAS select as a tree (``fas_search``)
+     - The late match bits pass a priority chain and an eight-way OR. Three
+       levels of two-way selects, pairs then quads then the group, give the
+       same byte, or 0 without a match, in every cycle.
+     - 5 to 55 ps on ``group_mfas``, at most up to ``group_index``
+     - none measurable, about the same cells
+   * - synthesis at 800 ps
+     - The netlist is mapped against the period that layout must meet.
+       It has 49,397 cells (3.0: 49,432).
+     - a few ps where synthesis picks faster structures
+     - none
+   * - layout at 800 ps
+     - Placement, post-tree and routed repair size, buffer and swap
+       thresholds against 800 ps. The ``scan_in[15]`` wire gets a buffer.
+     - the remaining tens of ps on the CSR read and history readout
+     - about 1 mW if SLVT grows from 4.8% to about 8% of cells
+   * - clock schedule kept
+     - The macros stay 60 to 80 ps early, the offset copies 50 ps early and
+       the compare control 40 ps early. The word parity group is planned at
+       +10 ps instead of +30 ps (below).
+     - none against 3.0
+     - none
+   * - hold repair unchanged
+     - Hold does not depend on the period. The margin stays 12 ps.
+     - none
+     - a few hold buffers where sizing for setup speeds a short path
+
+Placement stays as it is. The aligner's window, search and rotator already
+run west to east in the band in data-flow order, and the worst paths have 8
+to 39 ps of wire in 600 to 700 ps.
+
+The schedule was looked at group by group at 800 ps. Moving the offset
+copies 30 ps earlier would balance their 54.7 ps out and 119.8 ps in, but it
+would take 20 to 30 ps of hold from 568 coarse rotator registers whose FF hold
+is 10.0 ps, at a cost of hundreds of hold buffers, for a class that is already
+above the counters. The compare control has 37.3 ps out and 93.4 ps in, and
+moving it earlier would take hold from change map paths at 30.4 ps, so it
+stays too. The word parity group was planned at +30 ps and reached +17.0 ps in
+3.0, because its counter branches make the tree about 10 ps deeper and the
+insertion limit stops its delay stages. At 800 ps its class has 52.3 ps at
++17 ps, about 45 ps at +10 ps and about 35 ps without the offset. The
+smallest delay stage the tree can add is about 30 ps at SS, and 3.0's mean of
+306.2 ps plus 20 ps and the group's 24.5 ps spread would already pass 350 ps.
+The group is therefore planned at +10 ps, and whatever the tree reaches at
+or above that stands.
+
+Closing at 800 ps swaps some cells to SLVT and upsizes others, which also
+speeds them at FF. The offset copies' paths into the coarse rotator have
+only 10.0 ps of FF hold and need no setup help, so a few swaps there would
+put hold buffers on up to 568 coarse registers. The rebuild's hold-buffer
+share and the lock class's FF hold are therefore read in its run record.
+
+The macro figures rest on the typical-only view with twice the cells'
+derate. Scaling its arcs by the kit's SS to TT ratio of the cells (1.36 to
+1.41) instead would put the macro read into the byte compare at about 30 to
+42 ps at 800 ps on route-10 and the macro inputs at about 48 ps, still
+positive. Both remain estimates.
+
+The macro clock gates' enables come from ``tag_row``, ``tag_oh`` and the
+pending macro registers. At 800 ps their worst setup at SS is +44.3 ps, with
+the gates' clock pins 121 to 139 ps ahead of the nominal tree, and their worst
+hold at FF is +167.7 ps, which the period does not change. The ICGx4 SLVT
+gates of 3.0 stay.
+
+The new MFAS select was proved equal to release 3.0's ``fas_search`` by a SAT
+miter of the two modules (and the same miter failed on a copy whose group
+select was swapped), and the locked testbench passes on it unchanged.
+
+Frame aligner size in release 3.0
+---------------------------------
+
+The frame aligner synthesized 1,378 cells larger in 3.0 than in 2.1 with
+unchanged RTL. The growth is in the byte rotator (5,977 to 7,335 cells, +1,358),
+whose byte multiplexers were mapped as chains of AO21, OA21 and OAI21 gates
+instead of OA331, OA332 and NAND2 gates. The aligner's own logic, which
+holds the search and the worst path, went from 4,264 to 4,284 cells. The
+trigger is the counter clock gates of the slice and TCM monitors: 3.0's RTL
+synthesized with 2.1's ``slice_monitor`` and ``tcm_monitor`` gives a rotator
+of 5,986 cells, and 2.1's history RTL in 3.0 changes nothing. The clock target
+is not the cause, since 3.0's RTL synthesized at 850, 889, 950 and 1,100 ps
+gives 7,312 to 7,344 rotator cells. Synthesis chooses the rotator's mapping
+from the whole netlist, as the first synthesis already showed when
+``TCM_LEVELS`` moved the aligner by up to 2,000 cells. The rotator has 235 ps
+or more at 800 ps on its data paths, so its mapping does not limit the grade,
+and its 0.95 mW is left as it is.
+
+Power at both clocks
+--------------------
+
+Sign-off's power check simulates the workload at each configuration's own
+period, so the activity per cycle is the same and dynamic power grows with
+the clock. Release 3.0 draws 95.02 mW at 1.125 GHz, of which 64.00 mW is the
+macros' fixed IR allowance and 2.15 mW leakage, and 28.74 mW lies outside the
+macros. Scaling the 28.87 mW that is neither allowance nor leakage by
+1.25/1.125 gives about 98.2 mW at 1.25 GHz. The goal there is at most 104 mW,
+the 64 mW allowance plus the 36 mW that 3.0's 100 mW budget leaves for the
+rest, scaled by 1.25/1.125. At 1.125 GHz the 3.0 goals stay: at most 100 mW,
+and outside the macros at most 0.90 of release 2.1's 36.239 mW (32.6 mW).
+Extra sizing and SLVT from closing at 800 ps cost both clocks alike, about
+1 mW.
+
+Modes and checks
+----------------
+
+Shift mode runs on ``scan_clk`` at 10 ns, and only the bound on the raw
+resets follows the period. In the functional mode the scan ports keep the
+west edge's 355 ps budget on ``clk_core``, so that no port is left without a
+budget, and ``scan_in[15]`` feeds the APB chain's first flop on ``pclk``
+through the one-period bound between the clocks. That path carries nothing
+in the functional mode, but it is timed, and the layout closes it like any
+other. The through-bus stays exactly two cycles, and its
+input and output budgets stay at 400 ps. Hold, the tree and the port
+registers' alignment do not depend on the period, so the layout keeps 3.0's
+insertion (at most 350 ps), skew and port alignment, and its hold-buffer
+share is read again. Sign-off's slack check times hold at SS, TT and FF in
+both modes. Both sign-off configurations judge the same final layout: ``signoff/dfr.toml`` at
+888.9 ps with 3.0's power goals and ``signoff/dfr_1g25.toml`` at 800 ps with
+the 104 mW goal. The hand-off carries one SDC per mode for each grade.
 
 Targets and where they are checked
 ==================================
