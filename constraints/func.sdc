@@ -69,14 +69,27 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 
 # South edge: scan chains, idle in this mode
 # scan_en holds every SE pin low, so the chain ports carry nothing here. They
-# are timed like the west edge ports on clk_core so that no port is left
-# without a budget once the chains are stitched.
-set chain_in [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -max 355 $chain_in
-set_input_delay {*}$core_edge -min 0 $chain_in
-set chain_out [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -max 355 $chain_out
-set_output_delay {*}$core_edge -min 0 $chain_out
+# are timed so that no port is left without a budget once the chains are
+# stitched: the clk_core chains like the west edge ports, and chain 15, whose
+# flops are all on pclk, like the APB ports.
+set core_chain_in [get_ports {
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+}]
+set apb_chain_in [get_ports {scan_in[15]}]
+set_input_delay {*}$core_edge -max 355 $core_chain_in
+set_input_delay {*}$core_edge -min 0 $core_chain_in
+set_input_delay {*}$apb_edge -max 4000 $apb_chain_in
+set_input_delay {*}$apb_edge -min 0 $apb_chain_in
+set core_chain_out [get_ports {
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+}]
+set apb_chain_out [get_ports {scan_out[15]}]
+set_output_delay {*}$core_edge -max 355 $core_chain_out
+set_output_delay {*}$core_edge -min 0 $core_chain_out
+set_output_delay {*}$apb_edge -max 4000 $apb_chain_out
+set_output_delay {*}$apb_edge -min 0 $apb_chain_out
 # The tester holds scan_clk low in functional operation, and the clock muxes
 # select away from it in any case.
 set_case_analysis 0 [get_ports scan_clk]

@@ -477,9 +477,16 @@ in ``runs/``, not here.
        the functional mode and feeds a ``pclk`` flop, where it carries
        nothing.
      - low
-     - Kept, with the reason written in the plan: every port keeps a budget
-       in every mode, and the layout closes the path.
-     - sign-off slack and constrained, functional mode at 800 ps
+     - Adopted after the first 800 ps layout (route-11), where this path was
+       the only one to fail (-3.2 ps in sign-off): its 34 ps shift-mode hold
+       buffer and the 88 um run from the south edge do not fit the 127 ps
+       left. In the functional mode ``scan_in[15]`` and ``scan_out[15]`` are
+       now timed on ``pclk`` at the APB ports' 4 ns, because every flop of
+       chain 15 is on ``pclk``, and the other chain ports keep 355 ps on
+       ``clk_core``. The crossing entry for ``scan_out[15]`` is gone with the
+       crossing.
+     - sign-off slack, sdc, constrained and crossings, functional mode at
+       800 ps
    * - T7
      - The power estimate called the 36 mW of the goal release 3.0's power
        outside the macros, which is 28.74 mW, and did not say at which

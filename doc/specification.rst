@@ -1879,12 +1879,14 @@ Modes and checks
 ----------------
 
 Shift mode runs on ``scan_clk`` at 10 ns, and only the bound on the raw
-resets follows the period. In the functional mode the scan ports keep the
-west edge's 355 ps budget on ``clk_core``, so that no port is left without a
-budget, and ``scan_in[15]`` feeds the APB chain's first flop on ``pclk``
-through the one-period bound between the clocks. That path carries nothing
-in the functional mode, but it is timed, and the layout closes it like any
-other. The through-bus stays exactly two cycles, and its
+resets follows the period. In the functional mode every scan port keeps a
+budget, so that none is unconstrained once the chains are stitched. Chain
+15's ports are timed on ``pclk`` at the APB ports' 4 ns, because all its
+flops are on ``pclk``, and the other chains' ports like the west edge ports
+at 355 ps on ``clk_core``. Until the first 800 ps layout, ``scan_in[15]``
+also had the 355 ps budget and reached the APB chain's first flop only
+through the one-period bound between the clocks, which its shift-mode hold
+buffer and the 88 um run from the south edge did not fit. The through-bus stays exactly two cycles, and its
 input and output budgets stay at 400 ps. Hold, the tree and the port
 registers' alignment do not depend on the period, so the layout keeps 3.0's
 insertion (at most 350 ps), skew and port alignment, and its hold-buffer

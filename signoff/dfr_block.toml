@@ -19,7 +19,18 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# scan data ports in the functional mode: timed like the other clk_core ports
+# scan data ports in the functional mode: chain 15's on pclk like the APB
+# ports, since its flops are all on pclk, the others like the west edge ports
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -63,13 +74,6 @@ reason = "access held in pclk registers while the request is high; the core read
 scheme = "qualified"
 from = ["u_csr_core.rsp_rdata", "u_csr_core.rsp_error"]
 reason = "response held in clk_core registers while the acknowledge is high; the bridge reads it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_bridge.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the APB domain's scan chain, stitched in layout, ends on an APB register that drives scan_out[15]; in functional mode the scan outputs carry nothing that is sampled, and the tester reads them only in shift mode on scan_clk"
 
 # inputs that the specification ignores
 [[allow]]
