@@ -13,6 +13,11 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "888.889" }
 
+# power at the workload, run at this grade's period
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Release 3.0 power at the workload: at most 100 mW, and outside the macros at
 # least 10% below release 2.1's 36.239 mW (power_mw 150.727 less macro_power_mw
 # 114.489 in its sign-off power check, run power-01)

@@ -13,8 +13,14 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "800" }
 
+# power at the workload, run at this grade's period
+[power]
+mode = "func"
+workload = "test=workload +period_ns=0.8"
+
 # Power at the workload at 1.25 GHz: at most 104 mW, the 64 mW that sign-off
-# adds for the macros plus release 3.0's 36 mW outside them scaled by 1.25/1.125
+# adds for the macros plus the 36 mW that release 3.0's 100 mW budget leaves
+# for the rest, scaled by 1.25/1.125
 [[goal]]
 figure = "power_mw"
 max = 104

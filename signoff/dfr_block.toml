@@ -93,9 +93,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
-[power]
-mode = "func"
-workload = "test=workload"
 
 # Deliberate faults of the force_bdi logic (revision 3), each caught by the bench
 [[fault]]
