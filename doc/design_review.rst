@@ -450,8 +450,11 @@ in ``runs/``, not here.
        is about 30 ps, so +20 ps cannot be reached. At +10 ps the class
        keeps about 45 ps.
      - low
-     - Planned at +10 ps, with whatever the tree reaches at or above that.
-     - clock report and offset table of the rebuild
+     - Planned at +10 ps. The first 800 ps layouts reached only +1.5 ps,
+       because their nominal tree was 319.2 ps, and the class had 104.2 ps
+       at 800 ps, so the group left the schedule.
+     - clock report and offset table of the rebuild, feedback classes at
+       800 ps
    * - T4
      - The macro read margin at 800 ps (97.9 ps) uses the typical view with
        a 10% derate. The kit's SS to TT ratio of 1.36 to 1.41 would make the

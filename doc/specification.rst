@@ -1031,7 +1031,9 @@ tree stage takes out any delay stage that puts a sink past 350 ps on global
 routes, which run later than the routed layout. On route-06 the classes'
 worst FF hold was 19.2 ps (BIP-8), 17.6 ps (lock), 18.3 ps (history) and
 15.8 ps (counters), and the hold-buffer share was 8.30%. Run
-records: ``runs/route-05.rst`` and ``runs/route-07.rst``.
+records: ``runs/route-05.rst`` and ``runs/route-07.rst``. Release 4.0 keeps
+the offset copies and the compare control and takes the word parity group
+off the schedule (section Speed grade).
 
 Hold buffers must stay under 10% of the standard-cell area. LVT is the base
 threshold, and SLVT is allowed on at most 25% of the cells. The macro timing
@@ -1792,8 +1794,8 @@ later clock costs those paths nothing.
      - about 1 mW if SLVT grows from 4.8% to about 8% of cells
    * - clock schedule kept
      - The macros stay 60 to 80 ps early, the offset copies 50 ps early and
-       the compare control 40 ps early. The word parity group is planned at
-       +10 ps instead of +30 ps (below).
+       the compare control 40 ps early. The word parity group leaves the
+       schedule (below).
      - none against 3.0
      - none
    * - hold repair unchanged
@@ -1817,8 +1819,12 @@ insertion limit stops its delay stages. At 800 ps its class has 52.3 ps at
 +17 ps, about 45 ps at +10 ps and about 35 ps without the offset. The
 smallest delay stage the tree can add is about 30 ps at SS, and 3.0's mean of
 306.2 ps plus 20 ps and the group's 24.5 ps spread would already pass 350 ps.
-The group is therefore planned at +10 ps, and whatever the tree reaches at
-or above that stands.
+The group was therefore planned at +10 ps. On the first 800 ps layouts the
+nominal tree came out at 319.2 ps, 13 ps deeper than 3.0's, so the insertion
+limit left no room for a delay stage, and the group reached only +1.5 ps
+(route-12) while its class had 104.2 ps at 800 ps. A late offset is not
+needed at this period, so the word parity registers leave the schedule and
+stay on the nominal tree.
 
 Closing at 800 ps swaps some cells to SLVT and upsizes others, which also
 speeds them at FF. The offset copies' paths into the coarse rotator have

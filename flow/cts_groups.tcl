@@ -7,5 +7,4 @@
 set ::scheduled_groups {
   offset_copies   -50 {^u_frame_aligner\.u_byte_rotator\.g_(coarse|fine)\[}
   compare_control -40 {^u_history\.(compare_row|compare_valid|primed|priming)(\[|\$)}
-  bip_word        10  {u_bip8_accumulator\.word_parity\[}
 }
