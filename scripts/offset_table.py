@@ -98,12 +98,12 @@ def main():
         "for start setup and end hold, early ones for start hold and end setup). For a macro the shift",
         "is taken pin by pin, for a register group from the group's mean. An unscheduled sink can sit",
         "anywhere in the nominal tree's spread (its skew, in the clock report), so the before figure",
-        "is good to about half that skew, and common-path pessimism is taken as unchanged. The layout",
-        "without the register groups, as built and timed, is compared with this one in the run record",
-        "named above.",
+        "is good to about half that skew, and common-path pessimism is taken as unchanged.",
         "",
-        "All figures are in ps. The macros have a typical view only, so every figure on a macro path",
-        "is an estimate.",
+        "All figures are in ps. Setup is timed at a clk_core period of %s ps. At another period"
+        % os.environ["CLK_CORE_PERIOD"],
+        "every setup figure moves by the difference of the periods, and the hold figures stay. The",
+        "macros have a typical view only, so every figure on a macro path is an estimate.",
         "",
     ]
     for corner in CORNERS:
