@@ -4,7 +4,7 @@ Bangkok-DFR integration notes
 
 Bangkok-DFR is the OTUC4 deframer and ODUCn path monitor of one 400G line port.
 It is a flat ASAP7 block of about 50,000 cells and 16 SRAM macros, closed at
-1.125 GHz at SS (0.63 V, 100 C). The transport switch carries sixteen of them,
+1.25 GHz and at 1.125 GHz at SS (0.63 V, 100 C). The transport switch carries sixteen of them,
 one per line port. These notes give what the chip team needs to place and
 connect it. Ports, budgets and registers are in the interface document
 (``doc/interface.rst``), and the behaviour behind them in the specification
@@ -13,6 +13,18 @@ connect it. Ports, budgets and registers are in the interface document
 Releases
 ========
 
+Release 4.0 is one layout for two chips: the next switch chip, which runs
+``clk_core`` at 1.25 GHz, and the current one at 1.125 GHz (specification,
+section Speed grade). It is signed off at both periods on the same GDS, and
+its hand-off carries an SDC per mode for each. Function, registers and
+``ID`` (``0x0DF4_0203``) are those of release 3.0, so software tells the two
+apart only by the release. Its outline, pins and pin order are exactly those
+of release 1.0 (frozen check), and its port budgets are the same picoseconds
+at both periods, because the neighbors' wires do not shorten with the clock.
+It is a new layout, so its masks, clock arrival and port margins are its own,
+and the figures in these notes come from it (run route-12). Its scan chains
+have release 3.0's lengths.
+
 Release 3.0 is revision 3 (``CONTROL.force_bdi``, ``ID`` ``0x0DF4_0203``)
 rebuilt from its RTL with less power: the history macros and the slice
 counters are clocked only when they are used (specification, section Power).
@@ -20,9 +32,7 @@ Its function, registers and ``ID`` are those of release 2.1, so software
 tells the two apart only by the release. Its outline, pins and pin order are
 exactly those of release 1.0 (sign-off's frozen check against the release
 1.0 layout built from its commit), so it drops into the same place in the
-chip floorplan as every earlier release. It is a new layout, so its masks,
-scan chains, clock arrival and port margins are its own, and the figures in
-these notes come from it (run route-10).
+chip floorplan as every earlier release.
 
 Release 2.1 was revision 3 made on the release 2.0 layout in metal only, from
 its spare cells. Release 2.0 is revision 2 rebuilt from its RTL, with spare
@@ -54,6 +64,10 @@ ECO on the release 1.0 layout.
      - be0df19
      - revision 3 from its RTL with gated macro and counter clocks, 950 spare
        cells, layout route-10
+   * - 4.0
+     - in ``runs/release-4.0.rst``
+     - revision 3 closed at 1.25 GHz and 1.125 GHz, 950 spare cells, layout
+       route-12
 
 Each release rebuilds from its own commit with ``make signoff`` (the README
 gives the commands). The chip-level changes from 1.0 to 2.0 are the ``ID``
@@ -61,7 +75,9 @@ value, the scan chain lengths (Scan below) and the port timing figures below,
 which moved by a few picoseconds. From 2.0 to 2.1 they are the ``ID`` value,
 the new ``CONTROL`` bit and chain 7, which gains one flop. From 2.1 to 3.0
 they are the power (Power below), the clock arrival at the ports, which is
-about 13 ps later at SS, the port margins and the scan chain lengths.
+about 13 ps later at SS, the port margins and the scan chain lengths. From
+3.0 to 4.0 they are the 1.25 GHz grade, the SDC files per grade, the clock
+arrival at the ports, which is about 12 ps later at SS, and the port margins.
 
 Spare cells
 -----------
@@ -70,11 +86,11 @@ The band holds 50 clusters of spare cells (``doc/spare_cells.png``): 200
 AO21, 200 NOR2, 100 each of AO22, NAND2, INV and BUFx2, 50 scan flops and 100
 tie cells, named ``spare_*``. Their inputs are tied low and their outputs
 open, so they do nothing until a fix connects them in metal. The spare flops
-are clocked by the core tree and stay off the scan chains. In release 3.0
-every register of the band has a spare of every kind within 19.2 um, and
-spares for a change the size of revision 2 within 54.9 um (specification,
+are clocked by the core tree and stay off the scan chains. In release 4.0
+every register of the band has a spare of every kind within 20.2 um, and
+spares for a change the size of revision 2 within 54.4 um (specification,
 section Spare cells). Release 2.1 used 51 spares of the release 2.0 layout
-(``doc/spares_revision3.png``); release 3.0 has all 950 free.
+(``doc/spares_revision3.png``); releases 3.0 and 4.0 have all 950 free.
 
 Clocks
 ======
@@ -87,7 +103,7 @@ Clocks
      - Frequency
      - Relation
    * - ``clk_core``
-     - 1.125 GHz
+     - 1.25 GHz or 1.125 GHz
      - From the switch core PLL, synchronous with the FEC block (ingress), the
        ODU switch (payload) and the through-bus owner. Pin in the middle of the
        west edge.
@@ -100,7 +116,10 @@ Clocks
      - Shift mode only. It drives both domains through the block's clock muxes
        while ``scan_mode = 1``.
 
-The block was closed with clock uncertainty of 25 ps (``clk_core``) and 300 ps
+The block was closed at 800 ps and signed off at 800 ps and 888.9 ps. The
+functional SDC of each grade differs only in ``clk_core``'s period and in the
+one-period bounds on the raw resets and the crossings, which follow it. The
+block was closed with clock uncertainty of 25 ps (``clk_core``) and 300 ps
 (``pclk``) for setup, and 10 ps for hold. The neighbors' budgets assume the
 block's port registers see ``clk_core`` within 30 ps of the block's mean
 arrival, which the block meets on its own tree. No port runs on a divided or
@@ -113,7 +132,7 @@ The port budgets count from the mean clock arrival at the block's registers, so
 the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
 figures below. Arrival is the insertion delay from the pin to the register's
 clock pin, midway between the early and late arrival with the 5% derate. The
-figures come from the routed layout of run route-10 with its extracted
+figures come from the routed layout of run route-12 with its extracted
 parasitics (``make port-report``), one corner per session.
 
 .. list-table::
@@ -125,24 +144,24 @@ parasitics (``make port-report``), one corner per session.
      - TT
      - FF
    * - ``clk_core``, every register
-     - 283.6
-     - 216.5
-     - 180.1
+     - 296.1
+     - 226.4
+     - 188.8
    * - ``clk_core``, the 2,239 port registers
-     - 282.9
-     - 216.4
-     - 180.4
+     - 295.1
+     - 225.5
+     - 187.8
    * - ``clk_core`` port registers, earliest to latest
-     - 270.1 to 293.0
-     - 206.8 to 224.9
-     - 172.2 to 188.6
+     - 284.3 to 306.4
+     - 217.3 to 236.5
+     - 180.9 to 199.1
    * - ``pclk``, the 87 APB port registers
-     - 214.8
-     - 161.0
-     - 131.5
+     - 217.3
+     - 162.9
+     - 133.1
 
 In shift mode ``scan_clk`` reaches the registers through the same tree after
-the clock muxes, at a mean of 464.0 ps (SS) and 275.3 ps (FF) over the 3,169
+the clock muxes, at a mean of 477.9 ps (SS) and 287.9 ps (FF) over the 3,169
 registers that the timer reaches. It does not time registers behind a clock
 gate whose test enable is held at 1, so those are left out of these two
 figures. Sign-off times them.
@@ -244,7 +263,7 @@ external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
 an input it is how much earlier than the budget's minimum the neighbor's data
 may change. For an output it is the hold requirement that the neighbor's
 register may have beyond a minimum delay of 0. The figures come from run
-route-10 (``make port-report``). In shift mode every port is timed on
+route-12 (``make port-report``). In shift mode every port is timed on
 ``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
 behind clock gates, as above.
 
@@ -258,56 +277,56 @@ behind clock gates, as above.
      - shift, SS
      - shift, FF
    * - ``rx_data``, ``rx_valid``
-     - 72.7
-     - 15.8
-     - 51.1
-     - 11.4
+     - 60.4
+     - 19.7
+     - 73.5
+     - 18.6
    * - ``thru_in``
-     - 70.9
-     - 17.8
-     - 45.0
-     - 5.6
+     - 66.5
+     - 20.4
+     - 55.1
+     - 10.8
    * - APB inputs
-     - 29.3
-     - 6.5
-     - 82.6
-     - 42.6
+     - 46.3
+     - 12.0
+     - 127.1
+     - 71.6
    * - ``scan_in``
-     - 52.8
-     - 17.6
-     - 26.9
-     - 5.3
+     - 26.8
+     - 18.0
+     - 59.0
+     - 22.4
    * - ``pl_*``
-     - 97.0
-     - 47.6
-     - 116.6
-     - 53.1
+     - 117.7
+     - 45.6
+     - 120.4
+     - 51.7
    * - ``thru_out``
-     - 143.3
-     - 79.4
-     - 147.7
-     - 79.9
+     - 140.7
+     - 77.2
+     - 131.0
+     - 74.8
    * - ``bwd_*``
-     - 108.4
-     - 53.8
-     - 112.8
-     - 54.3
+     - 129.4
+     - 54.0
+     - 119.6
+     - 51.6
    * - APB outputs and ``irq``
-     - 133.4
-     - 66.4
-     - 117.2
-     - 48.3
+     - 142.2
+     - 68.3
+     - 129.6
+     - 47.9
    * - ``scan_out``
-     - 130.6
-     - 71.0
-     - 129.2
-     - 58.2
+     - 156.4
+     - 77.8
+     - 137.7
+     - 63.6
 
 Hold buffers
 ------------
 
-Hold buffers take 8.62% of the standard-cell area on run route-10, under the
-10% target: 10,298 buffers with 814.6 um2 of the 9,446.9 um2 of standard cells.
+Hold buffers take 7.63% of the standard-cell area on run route-12, under the
+10% target: 9,228 buffers with 708.6 um2 of the 9,288.5 um2 of standard cells.
 They are counted by instance in the final DEF. A hold buffer is a buffer that
 the hold repair inserted in the clock tree stage or in the ECO stage
 (instance names ``hold*``), or one of the ECO stage's delay buffers on the APB
@@ -326,17 +345,19 @@ The chip's M9 or bump grid should land on every strap.
 
 The block's share of the IR limit is 3% of the supply per rail, measured from
 those straps as ideal sources with 4 mW in each macro and the workload's
-activity. Sign-off measured 1.48% on ``VDD`` and 1.58% on ``VSS`` on run route-10
-(run signoff-11). Because the drops of the levels add, the chip's own grid
+activity. Sign-off measured 1.58% on ``VDD`` and 1.67% on ``VSS`` at 1.25 GHz
+and 1.43% and 1.50% at 1.125 GHz on run route-12 (runs power-02 and
+signoff-14). Because the drops of the levels add, the chip's own grid
 drop up to the straps must fit in the chip's total budget less these 3%.
 
 At the workload's activity (sustained all-valid traffic, typical corner) the
-block draws 95.0 mW in release 3.0, against 150.7 mW in releases 1.0 to 2.1:
-66.3 mW in the macros, of which 64 mW is the 4 mW per macro that the IR
-analysis assumes, and 28.7 mW in the logic and its clock tree. The macros
-see clock edges only when they are read or written, so their real power
-depends on the overhead and readout traffic, and every macro figure is an
-estimate from a typical-only view.
+block draws 97.8 mW at 1.25 GHz and 94.6 mW at 1.125 GHz in release 4.0,
+against 95.0 mW in release 3.0 and 150.7 mW in releases 1.0 to 2.1 at
+1.125 GHz: 66.3 mW in the macros, of which 64 mW is the 4 mW per macro that
+the IR analysis assumes, and 31.4 mW (1.25 GHz) or 28.3 mW (1.125 GHz) in the
+logic and its clock tree. The macros see clock edges only when they are read
+or written, so their real power depends on the overhead and readout
+traffic, and every macro figure is an estimate from a typical-only view.
 
 Hand-off views
 ==============
@@ -360,7 +381,9 @@ Hand-off views
    * - SPEF
      - parasitics extracted from the routed block, one file per corner
    * - SDC
-     - one per mode, ``func`` and ``shift``, with the port budgets above
+     - one per mode for each grade, with the port budgets above:
+       ``dfr_top_func.sdc`` and ``dfr_top_shift.sdc`` at 1.125 GHz,
+       ``dfr_top_func_1g25.sdc`` and ``dfr_top_shift_1g25.sdc`` at 1.25 GHz
 
 The Makefile builds all of these from a clean checkout. The macro models are
 typical-only, so the macro arcs in the Liberty views are estimates.
@@ -375,11 +398,12 @@ group with an ``sdf_cond``. An output's table starts at the capacitance of the
 block's own wire, which the model also gives as the pin capacitance, so the
 top reads it at that value plus its own load.
 
-The model keeps one arc that the block's constraints remove. ``scan_in[15]``
-is timed on ``clk_core`` but feeds the APB chain on ``pclk``, and the functional
-SDC drops hold between the two clocks. The model still has a hold arc from
-``scan_in[15]`` against ``pclk`` (about 150 ps at SS). The port carries nothing
-in functional mode, so the top can drop that check too.
+In the functional mode the scan ports carry nothing, but each keeps a
+budget: ``scan_in[15]`` and ``scan_out[15]``, whose chain is on ``pclk``, the
+APB ports' 4 ns on ``pclk``, and the other chains' ports 355 ps on
+``clk_core``. Releases up to 3.0 timed ``scan_in[15]`` on ``clk_core``, and
+their models held a hold arc against ``pclk`` that the block's constraints
+removed. Release 4.0's model has no such arc.
 
 The kit has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The project's mode SDCs anchor the port
@@ -391,9 +415,9 @@ of every port delay, so they stand alone.
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
 and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
-results for release 3.0 are in run views-06 (``runs/route-10.rst``): LEF pins
-exact, Liberty arcs within 3.5 ps (SS), 2.6 ps (TT) and 2.3 ps (FF) of
-OpenSTA, both SDCs clean.
+results for release 4.0 are in run views-07 (``runs/route-12.rst``): LEF pins
+exact, Liberty arcs within 4.4 ps (SS), 3.1 ps (TT) and 2.5 ps (FF) of
+OpenSTA, all four SDCs clean.
 
 Scan
 ====
@@ -422,7 +446,7 @@ are not on the chains. The chain order comes with the stitched netlist.
      - 95
      - inverted
 
-Chain lengths are those of run route-10, measured by the scan shift
+Chain lengths are those of run route-12 (equal to route-10's), measured by the scan shift
 simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
 a pattern through every chain in 868 ``scan_clk`` cycles. The lengths follow
 the stitching by location, so they move by a flop between layouts, and a
@@ -441,7 +465,7 @@ A test runs in this order:
    select ``scan_clk``, and both internal resets are held inactive, so the
    reset pins may be left as they are.
 2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
-   cycles in release 3.0, with ``scan_in`` driven and ``scan_out`` sampled
+   cycles in releases 3.0 and 4.0, with ``scan_in`` driven and ``scan_out`` sampled
    within the 4 ns budgets on ``scan_clk``.
 3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
 4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert
@@ -449,7 +473,7 @@ A test runs in this order:
 
 Only shift is a timed mode of the block. Capture uses the functional paths on
 ``scan_clk`` at 100 MHz. Its setup is covered by the functional closure at
-888.9 ps, but hold on the capture paths between the two clock domains, which
+800 ps, but hold on the capture paths between the two clock domains, which
 share ``scan_clk`` in test, was not timed, so ATPG should mask the
 synchronizers' first stages.
 
@@ -516,4 +540,7 @@ made from the netlist that this RTL synthesizes to. From here on an RTL change
 needs a reason from a report, a review or a failing test, and the commit that
 makes it states that reason. Release 3.0's RTL changes (revision 3 moved into
 the source at commit baa3a82, and the clock gates at commit d0f9beb) have
-their reason in the power breakdown of release 2.1 (run power-01).
+their reason in the power breakdown of release 2.1 (run power-01). Release
+4.0's one RTL change, the MFAS select tree of the FAS search (commit
+1717e49), has its reason in release 3.0's worst path timed at 800 ps (run
+grade-01).

@@ -1910,8 +1910,10 @@ Targets and where they are checked
 
    * - Target
      - Checked by
-   * - setup at SS, hold at SS and FF, with OCV, every mode
-     - sign-off timing on the routed design with extracted parasitics
+   * - setup at SS, hold at SS, TT and FF, with OCV, every mode, at 800 ps
+       and at 888.9 ps on one layout
+     - sign-off timing on the routed design with extracted parasitics, under
+       ``signoff/dfr_1g25.toml`` and ``signoff/dfr.toml``
    * - port budgets, port registers within 30 ps of the mean
      - sign-off timing
    * - insertion at most 350 ps at SS, every sink
@@ -1931,8 +1933,12 @@ Targets and where they are checked
        60 um, of every register
      - a project script on the routed design
    * - power at the workload at most 100 mW, and outside the macros at most
-       90% of release 2.1's 36.24 mW (release 3.0)
-     - sign-off's power check and goals
+       90% of release 2.1's 36.24 mW, at 1.125 GHz (releases 3.0 and 4.0)
+     - sign-off's power check and goals in ``signoff/dfr.toml``
+   * - power at the workload at most 104 mW at 1.25 GHz (release 4.0)
+     - sign-off's power check and goal in ``signoff/dfr_1g25.toml``
+   * - DRC on more of the die's windows (release 4.0)
+     - sign-off's DRC check with four more seeds
    * - each macro clock gate open only in its access cycles out of reset, the
        other new gates in at most 2% of the cycles
      - the gate activity check on the workload

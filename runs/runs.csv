@@ -55,3 +55,13 @@ signoff-11,2026-12-21 7590901,signoff,83.1,0.0,5.1,,0,9446.9,66895,make signoff 
 views-06,2026-12-21 7590901,views,,,,,,,,hand-off views of route-10; LEF 2341 pins exact; Liberty arcs within 3.5 ps of OpenSTA at SS (2.6 TT and 2.3 FF); both mode SDCs read clean
 signoff-12,2026-12-21 be0df19,signoff,83.1,0.0,5.1,,0,9446.9,66895,make signoff --record from a fresh clone of the release commit: SIGNOFF PASS dfr (30 checks with lock); layout byte for byte equal to route-10; recorded figures equal to signoff-11; 47 minutes on 15 cores
 release-3.0,2026-12-21 be0df19,signoff,83.1,0.0,5.1,,0,9446.9,66895,signoff --release on the build of signoff-12: SIGNOFF PASS (31 checks; 3 not applicable); release true with nothing left unrun; record 18 of 18; power 95.02 mW; goals 4 of 4; faults 11 of 11; mutants 29 of 30 with the locked bench
+grade-01,2026-12-21 48950ae,timing,-5.8,-17.7,,,,9446.9,66895,release 3.0's layout (route-10) timed at 800 ps: 5 endpoints fail in sign-off and the worst is the aligner's MFAS select; the own session reads -13.5 ps and also scan_in[15] into the APB chain
+synth-02,2026-12-21 1717e49,synth,,,,,,,49475,synthesis at 800 ps with the MFAS select tree; release 3.0's 1378 extra aligner cells traced to the byte rotator's mapping after the monitors' counter gates
+route-11,2026-12-21 0871ef7,final,-3.2,-3.2,3.8,203,0,9311.3,66109,first layout at 800 ps: only scan_in[15] into the APB chain's first flop fails (355 ps budget on clk_core into pclk); every register path +90 ps or more
+route-12,2026-12-21 cc43662,final,73.0,0.0,6.3,236,0,9288.5,65906,release 4.0 layout: setup +73.0 ps at 800 ps and +161.9 ps at 888.9 ps; hold +6.3 ps (shift FF); insertion 333.2 ps; skew 29.8 ps; hold buffers 7.63%; SLVT 6.48%
+signoff-13,2026-12-21 cc43662,signoff,73.0,0.0,6.3,,0,9288.5,65906,signoff/dfr_1g25.toml on route-12 (working build): 26 passed; rtl stopped by memory beside the own checks; power and ir refused the bench's 888.9 ps workload (fixed in b51b824); goals and record followed
+power-02,2026-12-21 b51b824,signoff,,,,,,,,power ir and goals of signoff/dfr_1g25.toml on route-12: 97.76 mW at 1.25 GHz (goal at most 104); IR 1.58% VDD and 1.67% VSS
+route-13,2026-12-21 9500fcf,final,73.0,0.0,6.3,236,0,9288.5,65906,word parity group off the schedule: DEF byte for byte equal to route-12's
+signoff-14,2026-12-21 9500fcf,signoff,161.9,0.0,6.3,,0,9288.5,65906,signoff/dfr.toml on route-13 (working build): 30 passed; record failed on release 3.0's figures; power 94.58 mW at 1.125 GHz; logic power 0.781 of release 2.1's
+drc-seeds-01,2026-12-21 9500fcf,signoff,,,,,0,,,sign-off's drc on route-13 with --seed 1 2 3 and 4 (92 of 459 windows each; the default draw in signoff-13 and signoff-14): PASS in all four with 0 judged markers
+views-07,2026-12-21 9500fcf,views,,,,,,,,hand-off views of route-12 with an SDC per mode for each grade; first FAIL on a stale accepted scan_in[15] arc; then LEF 2341 pins exact; Liberty within 4.4 ps (SS) 3.1 (TT) and 2.5 (FF); four SDCs clean
