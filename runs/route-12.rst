@@ -34,6 +34,12 @@ were still release 3.0's::
           fail setup_slack_ns: 0.16188, recorded as 0.083123 (within 0.0178)
   figures: ... power_mw=94.581 period_ns=0.88889 setup_slack_ns=0.16188 hold_slack_ns=0.006285 ...
 
+The mutant check passed with 29 of 30 mutants caught by the locked
+testbench and 20 of 20 in control logic. The survivor is release 3.0's,
+bit 0 of the row constant in ``tag_row == ROW`` for macro (slice 0, row 3),
+and the project's extra bench ``tests/benches/history_window_tb.sv`` catches
+it (30 of 30 with both benches).
+
 Timing at both periods
 ----------------------
 

@@ -76,7 +76,7 @@ limits file; those runs were not repeated here.
 | Router violations, LVS | none | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
 | DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules |
 | Coverage, lines and branches | 90% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.5% | 99.5%, 97.5% |
-| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 |
 | Spare cells, distance of each kind from every register | 30 um planned | none | none | 950, 19.3 um at most | 899 left, 28.5 um at most | 950, 19.2 um at most | 950, 20.2 um at most | 950, 20.2 um at most |
 | Spares for a fix of revision 2's size | 60 um planned | | | 52.6 um | 68.9 um | 54.9 um | 54.4 um | 54.4 um |
 
@@ -95,8 +95,8 @@ and the history compare control (42.8 ps early), each in `doc/offsets.rst`
 with its slack before and after. The BIP-8 word parity group, 17.0 ps late
 in release 3.0, left the schedule: at 800 ps its class does not need it, and
 the deeper tree left the insertion limit no room for its delay stages. The
-mutants are a new draw on the changed RTL, and all 30 are caught by the
-locked testbench; release 3.0's surviving mutant is not in this draw.
+mutant draw holds release 3.0's survivor again, which only the project's
+extra bench catches.
 
 ## Power
 
@@ -159,10 +159,16 @@ Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
 DRC run samples 92 of the die's 459 windows (five draws were run on release
 4.0). Capture in scan test is not a timed mode, and no ATPG was run, so no
-pattern set exists for release 4.0's chains. Release 3.0's surviving mutant
-(bit 0 of the row constant that selects macro slice 0, row 3) is still not
-caught by the locked testbench, only by the project's extra bench
-`tests/benches/history_window_tb.sv`; it is not in release 4.0's draw. The
+pattern set exists for release 4.0's chains. One mutant of sign-off's draw
+survives the locked testbench (29 of 30 caught, above the 85% bar), as in
+release 3.0: bit 0 of the row constant that selects macro (slice 0, row 3)
+for its overhead read. With the macro's clock gated, the word read by
+mistake at row 2 stays on its output until the row 3 compare at the same
+MFAS, so only a history readout of that macro between the two overhead words
+shows the fault. The project's extra bench
+`tests/benches/history_window_tb.sv`, which sign-off also runs, catches it
+(30 of 30 with both benches); at a release only the locked testbench counts.
+The
 frame aligner's byte rotator is mapped by synthesis from the whole netlist
 and moved by 1,358 cells between releases 2.1 and 3.0 with its RTL
 unchanged (`runs/synth-02.rst`); it has 188 ps or more at 800 ps. The
