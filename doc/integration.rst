@@ -65,7 +65,7 @@ ECO on the release 1.0 layout.
      - revision 3 from its RTL with gated macro and counter clocks, 950 spare
        cells, layout route-10
    * - 4.0
-     - in ``runs/release-4.0.rst``
+     - 74c0414
      - revision 3 closed at 1.25 GHz and 1.125 GHz, 950 spare cells, layout
        route-12
 

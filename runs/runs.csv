@@ -65,3 +65,7 @@ route-13,2026-12-21 9500fcf,final,73.0,0.0,6.3,236,0,9288.5,65906,word parity gr
 signoff-14,2026-12-21 9500fcf,signoff,161.9,0.0,6.3,,0,9288.5,65906,signoff/dfr.toml on route-13 (working build): 30 passed; record failed on release 3.0's figures; power 94.58 mW at 1.125 GHz; logic power 0.781 of release 2.1's
 drc-seeds-01,2026-12-21 9500fcf,signoff,,,,,0,,,sign-off's drc on route-13 with --seed 1 2 3 and 4 (92 of 459 windows each; the default draw in signoff-13 and signoff-14): PASS in all four with 0 judged markers
 views-07,2026-12-21 9500fcf,views,,,,,,,,hand-off views of route-12 with an SDC per mode for each grade; first FAIL on a stale accepted scan_in[15] arc; then LEF 2341 pins exact; Liberty within 4.4 ps (SS) 3.1 (TT) and 2.5 (FF); four SDCs clean
+signoff-15,2026-12-22 7de89e2,signoff,73.0,0.0,6.3,,0,9288.5,65906,make signoff --record from a fresh clone on a new machine (empty build and HOME): layout rebuilt from the RTL; SIGNOFF PASS dfr_1g25 and SIGNOFF PASS dfr (30 checks each with lock); all 16 figures equal route-12's; own checks equal; 60 minutes on 15 cores
+release-4.0,2026-12-22 74c0414,signoff,73.0,0.0,6.3,,0,9288.5,65906,signoff --release under dfr_1g25 then dfr on the build of signoff-15: SIGNOFF PASS each (31 checks; 3 not applicable); nothing unrun; record 17 of 17 and 18 of 18; setup +73.0 and +161.9 ps; power 97.76 and 94.58 mW; mutants 29 of 30 with the locked bench
+views-08,2026-12-22 74c0414,views,,,,,,,,hand-off views of signoff-15's build: VIEWS PASS (LEF 2341 pins exact; Liberty within 4.4 ps SS 3.1 TT 2.5 FF; four SDCs clean); check-views-bad failed on each broken copy; own equivalence of the routed netlist EQUIVALENT
+drc-seeds-02,2026-12-22 74c0414,signoff,,,,,0,,,sign-off's drc on the GDS of signoff-15's build with --seed 1 2 3 and 4: PASS in all four with 0 judged markers; the same marker counts as drc-seeds-01 on route-13

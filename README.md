@@ -26,14 +26,13 @@ layout stage at 800 ps, and chain 15's scan ports timed on `pclk` in the
 functional mode took release 3.0's worst path at 800 ps from −5.8 ps to a
 worst of +73.0 ps; at 1.125 GHz the same layout has +161.9 ps against 3.0's
 +83.1 ps. Power at the workload is 97.76 mW at 1.25 GHz (goal at most 104 mW)
-and 94.58 mW at 1.125 GHz (3.0: 95.02 mW). On the working build of the
-layout (route-12), the 1.125 GHz configuration passed every check but the
-record, whose figures were still release 3.0's. The 1.25 GHz configuration
-passed every check but the RTL match, which ran out of memory there and
-passed in the other run on the same netlist, and power and IR, which passed
-in a second run once the workload ran at 800 ps (`runs/route-12.rst`).
-Sign-off's DRC also passed with four more seeds. The
-release run from a clean checkout is recorded in `runs/release-4.0.rst`. No row
+and 94.58 mW at 1.125 GHz (3.0: 95.02 mW). Release 4.0 is commit 74c0414.
+From a fresh clone with an empty build folder, `make signoff` rebuilt the
+layout from the RTL and gave SIGNOFF PASS under both configurations (run
+signoff-15, with the figures of the working build's route-12), and
+`signoff run ... --release` at 74c0414 gave SIGNOFF PASS under each, with
+nothing left unrun and every recorded figure matched (run release-4.0,
+`runs/release-4.0.rst`). Sign-off's DRC also passed with four more seeds. No row
 stands in `signoff/pending` or `tb/pending`.
 
 Release 3.0 (commit be0df19) is the same function at 1.125 GHz with the
@@ -47,11 +46,11 @@ spare cells. Releases rebuild from their commits, since tags may not travel
 with the repository: `git checkout c8b9c61 && make signoff` gives release
 1.0 (route-06), `f0a87ea` gives 1.0 and then 1.1 (eco-01), `23ba4a7` gives
 2.0 (route-09), `05f0acf` gives 2.0 and then 2.1 (eco-02), `be0df19` gives
-3.0 (route-10), and `make signoff` on this tree gives 4.0 and signs it off
-at both grades. The ECO releases also need `patch`. An earlier release's
-sign-off at its own commit now fails the lock check, because the locked
-testbench is revision 3's and, since release 4.0, the lock holds a second
-limits file; those runs were not repeated here.
+3.0 (route-10), `74c0414` gives 4.0 (route-12), and `make signoff` on this tree
+gives 4.0 and signs it off at both grades. The ECO releases also need
+`patch`. An earlier release's sign-off at its own commit now fails the lock
+check, because the locked testbench is revision 3's and, since release 4.0,
+the lock holds a second limits file; those runs were not repeated here.
 
 ## Targets and results
 
@@ -87,7 +86,8 @@ b7f9876), repeated by signoff-10 on commit 05f0acf, release 3.0 from
 route-10 and signoff-11 (commit 7590901), repeated by signoff-12 and
 release-3.0 on commit be0df19, and release 4.0 from route-12 (commit
 cc43662) with signoff-13 and power-02 at 1.25 GHz and signoff-14 at
-1.125 GHz, on the working build. Setup, hold, power, IR, DRC, LVS, coverage
+1.125 GHz on the working build, repeated with equal figures by signoff-15
+from a fresh clone of 7de89e2 and by release-4.0 on commit 74c0414. Setup, hold, power, IR, DRC, LVS, coverage
 and mutants are sign-off's figures, the clock, share and spare figures the
 own checks on the same layout. Release 4.0's scheduled offsets are the macro
 slices (66.5 to 76.7 ps early), the rotator's offset copies (47.7 ps early)
@@ -153,7 +153,8 @@ notes, the own checks on the release 4.0 layout (clock report, cell shares,
 scan shift simulation of all 16 chains, the four-state reset check, the
 spare-cell check, gate activity), the project's own equivalence run on the
 routed netlist (EQUIVALENT), sign-off's DRC check on the layout with four
-more seeds, and sign-off of the layout at both grades.
+more seeds, and sign-off of the layout at both grades, in release mode at
+commit 74c0414 on a layout rebuilt from a fresh clone (`runs/release-4.0.rst`).
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
