@@ -1901,6 +1901,201 @@ both modes. Both sign-off configurations judge the same final layout: ``signoff/
 888.9 ps with 3.0's power goals and ``signoff/dfr_1g25.toml`` at 800 ps with
 the 104 mW goal. The hand-off carries one SDC per mode for each grade.
 
+Eight-macro derivative
+======================
+
+Release 5.0 adds a derivative of the block for a chip whose memory set has the
+single-port 256-word, 256-bit macro (``fakeram7_256x256``) and not the
+256 x 128 one. The derivative holds the overhead history in eight of these
+macros and runs at the 1.25 GHz grade (800 ps). Its function, cycle
+behaviour, registers, ``ID``, ports, outline, pins and pin order are those of
+release 4.0, so it drops into the same slot of the chip floorplan. The
+software view keeps macro number m = 4s + r in ``HIST_ADDR``.
+
+Both products come from the same RTL. The define ``HISTORY_PAIRED``, set in the
+derivative's design file ``design_m8.json``, selects the paired organization
+in ``oh_history`` and ``history_ram``. Without it the source that synthesis and
+simulation read is exactly release 4.0's. The derivative builds in
+``build/m8/`` (``make m8-<target>``) and signs off under
+``signoff/dfr_m8_1g25.toml``.
+
+The new macro
+-------------
+
+.. list-table:: The two history macros (kit LEF and typical Liberty)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Property
+     - ``fakeram_256x128``
+     - ``fakeram7_256x256``
+   * - size
+     - 16.72 x 84.0 um
+     - 33.25 x 84.0 um
+   * - pins
+     - 269 on the west edge, M4, about 0.288 um apart
+     - 525 on the west edge, M4, 0.144 um apart (every third M4 track)
+   * - pin order from the bottom
+     - read data, write data, address, control, clock
+     - the same
+   * - obstructions
+     - M1 to M4
+     - M1 to M4, so M5 to M7 cross it
+   * - write mask
+     - none
+     - none
+   * - clock to output, setup, hold, minimum period
+     - 218 ps, 50 ps, 50 ps
+     - the same
+   * - energy per clock edge
+     - 1.345 pJ
+     - the same
+
+The Liberty view is typical only, so macro timing and macro power in the
+derivative stay estimates, as in release 4.0.
+
+History organization
+--------------------
+
+Macro (s, p), with p = 0 or 1 and instance ``u_history.u_ram_s<S>_p<P>``, holds
+rows 2p and 2p+1 of slice s. Address MFAS holds row 2p's 16 overhead bytes in
+bits 127:0 and row 2p+1's in bits 255:128, both from the frame with that MFAS.
+
+.. list-table:: Where macro number m = 4s + r is kept
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Slice s
+     - Row r
+     - Macro
+     - Bits
+   * - s
+     - 0
+     - (s, 0)
+     - 127:0
+   * - s
+     - 1
+     - (s, 0)
+     - 255:128
+   * - s
+     - 2
+     - (s, 1)
+     - 127:0
+   * - s
+     - 3
+     - (s, 1)
+     - 255:128
+
+At a locked overhead word of row r, macro (s, r/2) of every slice is read at
+the slice's expected MFAS, and the new bytes go into the slice's new-word
+register, as in release 4.0. In the next cycle half r mod 2 of the read word is
+compared with the new word, and the whole 256-bit word is written back at the
+same address. The written word holds the new bytes in half r mod 2 and, in the
+other half, the other row's bytes taken from the read of the previous cycle.
+The macro output still shows that read in the write cycle, because the gated
+macro clock has no edge in between. The macro has no write mask, so this read
+is what keeps the other row.
+
+Example. Slice 1 at MFAS 17. Row 0's overhead word reads macro (1, 0) and gets
+{row 1 of the last multiframe, row 0 of the last multiframe}. Row 0's bytes
+are compared against the low half, and the next cycle writes {row 1 of the
+last multiframe, new row 0}. Row 1's overhead word comes 239 words later in the
+same frame, reads {row 1 of the last multiframe, new row 0}, compares the high
+half, and writes {new row 1, new row 0}. Row 0's new half survives the second
+write.
+
+After lock the macros hold random or stale data in both halves. A row written
+in the priming multiframe keeps the other half's stale bytes only until that
+row's own write 239 words later, and the priming multiframe writes every row
+at every MFAS, so both halves hold the last multiframe's bytes when primed is
+set. The primed flag, the change maps and the TTI trackers are unchanged.
+
+Each macro is busy in four cycles of every 956 valid words (read and write of
+two rows). Its clock gate opens in these cycles, in the readout's issue cycle
+and in reset, so each gate opens twice as often as in release 4.0 and there are
+half as many. With equal energy per edge the macro power estimate stays the
+same.
+
+For the readout, ``HIST_ADDR`` names m = 4s + r. The history issues the read of
+macro (s, r/2) in the first cycle in which that macro is not busy, and the next
+cycle captures half r mod 2 into ``HIST_DATA0`` to ``HIST_DATA3``. A readout of
+row 2p+1 in an idle cycle between the two rows' writes returns the last
+multiframe's row 2p+1 (that half has not been written yet in this frame).
+
+Two paths are new at one cycle:
+
+* the write data: macro output, the half multiplexer in the band and back to
+  the same macro's write pins. From the SS estimate it takes about 430 ps of
+  775 ps (clock to output 218 ps with the 10% derate, about 60 ps of wire and
+  buffers each way, the multiplexer and 50 ps setup). Launch and capture are
+  the same macro clock pin, so the early schedule of the macro group does not
+  move it, and hold has the clock to output.
+* the macro clock gate's enable, now the OR of both rows' read and write
+  terms and the readout. It comes from the same registers through one more OR
+  level than in release 4.0, against the gate's lead of about 120 ps.
+
+The read-to-compare path is release 4.0's: a 2:1 macro select and a 2:1 half
+select take the place of the 4:1 row select.
+
+Floorplan
+---------
+
+The die, the core, the band and every pin are release 4.0's. A bank now holds
+four macros: 4 x 33.25 = 133.0 um of the core's 156.98 um width. The
+remaining 23.98 um make four pin channels of about 5.99 um, one on the west side
+of each macro, since every macro turns its pins west.
+
+.. list-table:: Macro orientation in the derivative
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Bank
+     - Orientation
+     - Pins
+   * - south
+     - R0
+     - west, control end at the top (band)
+   * - north
+     - MX
+     - west, control end at the bottom (band)
+
+The north bank holds slices 0 (west) and 1 (east), the south bank slices 2
+and 3, each slice as its macros p = 0 and p = 1 side by side, p = 0 to the
+west. No two pin edges face each other, so no M4 pin track is shared.
+
+Pin escape. Each pin takes every third M4 track of the macro's west edge, so
+its stub leaves on M4 into the channel and steps up there. The M4 tracks
+between the pins and the two free tracks beside each stub are left to the
+router. Vertical runs to the band use M5 and M7, in the channel and over the
+macro, whose obstructions stop at M4. Horizontal runs over the macro use M6.
+Per macro column (channel and macro, 39.24 um) that gives 817 M5 and 613 M7
+tracks less the power straps (one M5, M6 and M7 strap pair every 10.8 um,
+about 20% of M7), against 525 pins, of which the 512 data pins run up to
+84 um to the band. The south bank also carries the south edge's pins on M7,
+as in release 4.0. The channels carry pin access only, under a placement
+blockage, because a row piece of 6 um gets no tap cell.
+
+The band is unchanged in size, so its rows are release 4.0's. Synthesis adds
+the 2,048 half multiplexers of the write data (about 200 um2 with their
+buffers), so the band's rows are about two points fuller. Each slice's
+new-word register, half multiplexers, compare and change flags are placed
+at its bank's mouth, under its two macros.
+
+Power grid. The macro's supply pins are M4 stripes across its width, as on
+the 256 x 128 macro, and the M5 straps that cross the macro join them. The IR
+analysis takes 8 mW in each macro (two 128-bit rows of 4 mW), 64 mW in all, on
+half as many supply connections, so the drop under each macro is expected to be
+about twice release 4.0's local share.
+
+Clock. The eight macro clock pins are at the band edge of each macro's pin
+edge. They are scheduled early, as in release 4.0, in groups of one bank
+half (one slice), within 120 ps of the nominal tree and under 350 ps of
+insertion at SS.
+
+Spare cells. The band is unchanged, so the spare plan of release 2.0 carries
+over: 950 spares in 50 clusters, every kind within 30 um of every register, and
+the revision 2 sample within 60 um.
+
 Targets and where they are checked
 ==================================
 
