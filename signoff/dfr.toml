@@ -1,5 +1,5 @@
 # Bangkok-DFR sign-off at 1.125 GHz: flat, one level
-include = ["signoff/dfr.limits.toml", "signoff/dfr_block.toml"]
+include = ["signoff/dfr.limits.toml", "signoff/dfr_block.toml", "signoff/dfr_sixteen.toml"]
 design = "design.json"
 
 # modes, with clk_core at 1.125 GHz

@@ -1,10 +1,4 @@
-# Bangkok-DFR sign-off settings shared by both speed grades
-
-# one final layout for both grades
-[files]
-synth = "build/synth/dfr_top.v"
-def = "build/layout/final/dfr_top.def"
-gds = "build/layout/final/dfr_top.gds"
+# Bangkok-DFR sign-off settings shared by release 4.0 and the eight-macro derivative
 
 # The chip's floorplan places sixteen of these blocks, so outline, pins and pin
 # order are held to release 1.0's layout, built from its commit.
@@ -81,11 +75,6 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "accesses are word aligned and every access is allowed, so the byte address bits 1:0 and the protection bits are not read"
 
-# history macros: our model replaces the kit's OR-ing write
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
 # scan is stitched in layout
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -119,31 +108,10 @@ fails = "bench"
 patch = "tests/faults/force_bdi_outside_strobe.patch"
 fails = "bench"
 
-# Deliberate faults of the power-saving clock gates: a late or missing macro
-# enable and a counter gate that closes too early are caught by the bench; a
-# macro gate left open changes no function and is caught by the gate activity
-# check on the workload
-[[fault]]
-patch = "tests/faults/macro_gate_late.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/macro_gate_no_readout.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/macro_gate_no_write.patch"
-fails = "bench"
-
+# Deliberate fault of the counter clock gate, caught by the bench
 [[fault]]
 patch = "tests/faults/counter_gate_no_follow.patch"
 fails = "bench"
-
-[[fault]]
-name = "macro_gate_always_open"
-patch = "tests/faults/macro_gate_always_open.patch"
-command = "make gate-activity"
-says = "GATE ACTIVITY FAIL"
 
 # A history readout between the row 2 and row 3 overhead words, with row 3
 # overhead that changes from one MFAS to the next: with the macros' clocks
