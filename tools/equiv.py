@@ -18,14 +18,13 @@ LIBRARY_FILES = [
     "asap7sc7p5t_AO_{vt}_SS_nldm_211120.lib.gz",
     "asap7sc7p5t_OA_{vt}_SS_nldm_211120.lib.gz",
 ]
-MACRO_LIBRARY = "fakeram_256x128.lib"
 CLOCKS = ["clk_core", "pclk", "scan_clk"]
 UNKNOWN_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
 
 
-def libraries():
+def libraries(macro):
     files = [os.path.join(LIBRARY_DIR, name.format(vt=vt)) for vt in THRESHOLDS for name in LIBRARY_FILES]
-    return files + [os.path.join(LIBRARY_DIR, MACRO_LIBRARY)]
+    return files + [os.path.join(LIBRARY_DIR, macro + ".lib")]
 
 
 def drop_output(text, port):
@@ -53,6 +52,8 @@ def main():
     parser.add_argument("--stages", help="stages folder of the synthesis run, as hints")
     parser.add_argument("--rtl", nargs="+", default=sorted(glob.glob("rtl/*.sv")))
     parser.add_argument("--tcm-levels", help="TCM_LEVELS, when not the RTL default")
+    parser.add_argument("--define", action="append", default=[], help="a name for the RTL's `ifdef")
+    parser.add_argument("--macro", default="fakeram_256x128", help="history macro cell")
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -70,10 +71,12 @@ def main():
     # Reference from the RTL
     command = ["gatesyn", "ref", "--top", "dfr_top", "-o", os.path.join(inputs, "ref.v"),
                "--findings", os.path.join(inputs, "ref.findings")]
-    for library in libraries():
+    for library in libraries(args.macro):
         command += ["--lib", library]
     if args.tcm_levels is not None:
         command += ["-G", f"TCM_LEVELS={args.tcm_levels}"]
+    for name in args.define:
+        command += ["-D", f"{name}=1"]
     if args.scan:
         command += ["--remove-port", "scan_out"]
     command += [os.path.realpath(path) for path in args.rtl]
@@ -100,7 +103,7 @@ def main():
         "  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top: 'dfr_top'",
         "verilog_design2_top: 'dfr_top'",
-        f"liberty_files: {quoted(libraries())}",
+        f"liberty_files: {quoted(libraries(args.macro))}",
         "mode: replace",
         f"golden_x: {'dont_care' if unknowns else 'free'}",
         "coarse_cells: true",

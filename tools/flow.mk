@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/dfr/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   STAGE_OUTPUT_DIR=$(abspath $(LAYOUT_DIR))

@@ -1,16 +1,17 @@
 # Simulator targets: the four-state reset check
 
 SIMULATOR ?= poppy
-XCHECK_DIR := build/xcheck
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv
+XCHECK_DIR := $(BUILD_DIR)/xcheck
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+SIM_MODELS := $(MACRO_MODEL) tb/models/ICGx2_ASAP7_75t_L.sv
+SIM_DEFINES := $(addprefix +define+,$(addsuffix =1,$(HDL_DEFINES)))
 
 .PHONY: xcheck
 xcheck: $(XCHECK_DIR)/xcheck.log
 
 $(XCHECK_DIR)/xcheck.log: tb/xcheck_tb.sv $(RTL_FILES) $(SIM_MODELS)
 	mkdir -p $(XCHECK_DIR)
-	$(SIMULATOR) sim --top xcheck_tb --seed 1 tb/xcheck_tb.sv $(RTL_FILES) $(SIM_MODELS) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
+	$(SIMULATOR) sim --top xcheck_tb --seed 1 $(SIM_DEFINES) tb/xcheck_tb.sv $(RTL_FILES) $(SIM_MODELS) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
 	grep -q "^XCHECK PASS" $@.tmp || (cat $@.tmp; exit 1)
 	mv $@.tmp $@
 	tail -n 1 $@

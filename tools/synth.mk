@@ -1,6 +1,6 @@
 # Synthesis targets, included by the top-level Makefile
 
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/dfr_top.v
 FLOW_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
@@ -18,6 +18,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_RUN)/dfr_top.v: tools/synth.tcl $(FLOW_SDC) $(SYNTH_RTL)
 	@mkdir -p $(SYNTH_RUN)
 	SYNTH_DIR=$(SYNTH_RUN) SYNTH_SDC=$(FLOW_SDC) TCM_LEVELS=$(TCM_LEVELS) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_DEFINES="$(HDL_DEFINES)" SYNTH_MACRO=$(HISTORY_MACRO) \
 	  gatesyn --run-record $(SYNTH_RUN)/run.json tools/synth.tcl > $(SYNTH_RUN)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_RUN)/synth.log

@@ -1,7 +1,8 @@
 # gatesyn script for dfr_top at the slow corner (SS, 0.63 V, 100 C)
 # Run from the project root: gatesyn tools/synth.tcl
 # Environment: SYNTH_DIR, SYNTH_SDC, TCM_LEVELS (empty keeps the RTL default),
-# SYNTH_RTL (default rtl/*.sv), SYNTH_VT (default "L R"), SYNTH_THREADS, FLOW_HOME.
+# SYNTH_RTL (default rtl/*.sv), SYNTH_VT (default "L R"), SYNTH_THREADS, FLOW_HOME,
+# SYNTH_DEFINES (names for the RTL's `ifdef), SYNTH_MACRO (history macro cell).
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -28,7 +29,7 @@ foreach tag $threshold_tags {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/[setting SYNTH_MACRO fakeram_256x128].lib
 
 # Cells
 # Flops must have an SDFH twin for the scan swap in layout, so only DFFHQN
@@ -50,6 +51,9 @@ set_tie_cells -per_port
 set rtl_options {-top dfr_top -ignore_assertions}
 if {$tcm_levels ne ""} {
     lappend rtl_options -parameter TCM_LEVELS=$tcm_levels
+}
+foreach name [setting SYNTH_DEFINES ""] {
+    lappend rtl_options -define $name=1
 }
 read_rtl {*}$rtl_options $rtl_files
 
