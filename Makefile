@@ -1,6 +1,31 @@
 # Bangkok-DFR build
 
+# Product: release 4.0 (sixteen 256 x 128 history macros) by default, or with
+# VARIANT=m8 the derivative with eight 256 x 256 macros, built in a folder of
+# its own from the same RTL. make m8-TARGET is make TARGET VARIANT=m8.
+VARIANT ?=
+ifeq ($(VARIANT),m8)
+BUILD_DIR ?= build/m8
+DESIGN_FILE = design_m8.json
+FLOW_CONFIG = flow/config_m8.mk
+HDL_DEFINES = HISTORY_PAIRED
+HISTORY_MACRO = fakeram7_256x256
+MACRO_MODEL = tests/models/fakeram7_256x256.sv
+SIGNOFF_CONFIGS = signoff/dfr_m8_1g25.toml
+DOC_SUFFIX = _m8
+else ifeq ($(VARIANT),)
 BUILD_DIR ?= build
+DESIGN_FILE = design.json
+FLOW_CONFIG = flow/config.mk
+HDL_DEFINES =
+HISTORY_MACRO = fakeram_256x128
+MACRO_MODEL = tb/models/fakeram_256x128.sv
+SIGNOFF_CONFIGS = signoff/dfr_1g25.toml signoff/dfr.toml
+DOC_SUFFIX =
+else
+$(error VARIANT is empty or m8, not $(VARIANT))
+endif
+export HISTORY_MACRO
 LAYOUT_DIR ?= $(BUILD_DIR)/layout
 PYTHON ?= python3
 
@@ -12,6 +37,9 @@ export CLK_CORE_PERIOD
 .PHONY: all synth floorplan place cts route eco final views ci-flow check-floorplan check-place congestion early
 
 all: final
+
+m8-%:
+	$(MAKE) --no-print-directory $* VARIANT=m8
 
 include tools/synth.mk
 include tools/equiv.mk
@@ -35,7 +63,7 @@ FORCE:
 
 FLOW_SETTINGS = $(NUM_CORES) $(CLK_CORE_PERIOD)
 
-FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/dont_use.tcl flow/outline.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(sort flow/config.mk $(FLOW_CONFIG)) flow/dont_use.tcl flow/outline.tcl flow/scan_swap.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/flow.mk
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.stamp flow/scan_stitch.tcl flow/report_place.tcl
 CTS_INPUTS = $(LAYOUT_DIR)/place.stamp flow/config_post_place.mk tools/cts.mk flow/spare_cells.tcl \
@@ -72,11 +100,13 @@ views: $(LAYOUT_DIR)/views.done
 
 # Checks on the placed design
 check-floorplan: $(LAYOUT_DIR)/place.done
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/dfr_top.def --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/dfr_top.def --config $(FLOW_CONFIG) \
 	  --report $(LAYOUT_DIR)/place/check_floorplan.txt
 
 early: $(LAYOUT_DIR)/place.done
-	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/early-$$(basename $$config .toml) || exit 1; \
+	done
 
 congestion: $(LAYOUT_DIR)/place/congestion.rpt
 
@@ -92,16 +122,22 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 function-checks:
-	signoff run signoff/dfr.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(lastword $(SIGNOFF_CONFIGS)) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci-function
 
 equiv-placed: $(LAYOUT_DIR)/place.done
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(LAYOUT_DIR)/place/dfr_top.v
 
 early-placed: $(LAYOUT_DIR)/place.done
-	signoff run signoff/dfr_1g25.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early-1g25
-	signoff run signoff/dfr.toml --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config --early $(LAYOUT_DIR)/place/dfr_top.def --out $(SIGNOFF_OUT)/ci-early-$$(basename $$config .toml) || exit 1; \
+	done
+
+# The derivative's share: its design, bench and constraints, its gate
+# activity and four-state checks, and its flow through placement
+CI_M8 = xcheck gate-activity function-checks ci-flow early-placed
 
 ci: test xcheck bench-tcm counters counters-sim gate-activity function-checks ci-flow equiv-placed early-placed
+	$(MAKE) --no-print-directory VARIANT=m8 CI_FUNCTION_CHECKS=lock,design,bench $(CI_M8)
 
 # Own checks on the final layout: what sign-off does not measure
 CHECKS_DIR ?= $(BUILD_DIR)/checks
@@ -116,7 +152,8 @@ own-checks: $(LAYOUT_DIR)/final.done xcheck
 	  LAYOUT_SPEF=$(abspath $(LAYOUT_DIR))/results/asap7/dfr/base/6_final.spef \
 	  CLOCK_REPORT_OUT=$(abspath $(CHECKS_DIR))/clock.txt openroad -no_splash -exit scripts/clock_report.tcl
 	$(PYTHON) scripts/cell_shares.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/shares.txt
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan --out $(CHECKS_DIR)/scan.txt
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(CHECKS_DIR)/scan --out $(CHECKS_DIR)/scan.txt \
+	  --macro-model $(MACRO_MODEL)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --report $(CHECKS_DIR)/spares.txt $(SPARE_CHECK_ARGS)
 
 # The spare check on a copy of the final layout without the spares of one
@@ -142,8 +179,8 @@ FINAL_SPEF ?= $(LAYOUT_DIR)/results/asap7/dfr/base/6_final.spef
 
 .PHONY: tables port-report
 tables: port-report
-	$(PYTHON) scripts/offset_table.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --run $(RUN)
-	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --run $(RUN)
+	$(PYTHON) scripts/offset_table.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --run $(RUN) --out doc/offsets$(DOC_SUFFIX).rst
+	$(PYTHON) scripts/pin_table.py --def $(FINAL_DEF) --run $(RUN) --out doc/pins$(DOC_SUFFIX).rst
 
 port-report: $(LAYOUT_DIR)/final.done
 	mkdir -p $(CHECKS_DIR)/ports
@@ -159,7 +196,7 @@ port-report: $(LAYOUT_DIR)/final.done
 # Hand-off views against the routed DEF, the block's own timing at each corner
 # and a fresh reading of each mode's SDC
 VIEW_CHECK_DIR ?= $(CHECKS_DIR)/views
-flow_value = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+flow_value = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) FLOW_VARIANT=base LAYOUT_AFTER_PLACE=1 print-$(1) | sed -n 's/^$(1): //p')
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(FINAL_DEF) --final-netlist $(FINAL_NETLIST) \
   --final-gds $(LAYOUT_DIR)/final/dfr_top.gds --timing-sdc $(LAYOUT_DIR)/results/asap7/dfr/base/7_views.sdc \
@@ -193,14 +230,20 @@ check-views-bad: $(LAYOUT_DIR)/views.done
 	grep -q "irq_n" $(VIEW_CHECK_DIR)/bad/sdc.txt
 	@echo "check-views failed on each broken view"
 
-# Every stage from the netlist to GDS and the views, the own checks, then the
-# full sign-off of the one layout at both speed grades, 1.25 GHz first.
+# Every stage from the netlist to GDS and the views, and the own checks, for
+# release 4.0 and the derivative; then the full sign-off of release 4.0's
+# layout at both speed grades (1.25 GHz first) and of the derivative's.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views own-checks release-1.0-layout
+.PHONY: layouts
+layouts: views own-checks release-1.0-layout
+	$(MAKE) --no-print-directory VARIANT=m8 views own-checks
+
+signoff: layouts
 	status=0; \
-	signoff run signoff/dfr_1g25.toml --out $(SIGNOFF_OUT)/dfr_1g25 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/dfr.toml --out $(SIGNOFF_OUT)/dfr $(SIGNOFF_ARGS) || status=1; \
+	for config in signoff/dfr_1g25.toml signoff/dfr.toml signoff/dfr_m8_1g25.toml; do \
+	  signoff run $$config --out $(SIGNOFF_OUT)/$$(basename $$config .toml) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	exit $$status
 
 # Release 1.0's final layout, built from its commit in a folder of its own, for
@@ -221,9 +264,9 @@ $(RELEASE_1_0_DIR)/dfr_top.def:
 # Pictures under doc/: the routed layout and its spare cells
 .PHONY: pictures
 pictures: $(LAYOUT_DIR)/final.done
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=doc/layout_routed$(DOC_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_DIR)/layout_picture.log 2>&1
-	$$PYTHON_EXE scripts/spare_picture.py --def $(FINAL_DEF) --out doc/spare_cells.png --width 420
+	$$PYTHON_EXE scripts/spare_picture.py --def $(FINAL_DEF) --out doc/spare_cells$(DOC_SUFFIX).png --width 420
 
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path
@@ -240,8 +283,9 @@ read-path: $(LAYOUT_DIR)/final.done
 # Unit testbenches, each built and run on its own
 UNIT_DIR ?= $(BUILD_DIR)/unit
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*_tb.sv)))
-UNIT_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-  tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv
+UNIT_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))") \
+  $(MACRO_MODEL) tb/models/ICGx2_ASAP7_75t_L.sv
+VERILATOR_DEFINES = $(addprefix +define+,$(addsuffix =1,$(HDL_DEFINES)))
 
 .PHONY: unit
 unit: $(addprefix $(UNIT_DIR)/,$(addsuffix .log,$(UNIT_BENCHES)))
@@ -278,7 +322,7 @@ $(COUNTER_DIR)/counter_tb.log: tb/counter_tb.sv $(UNIT_SOURCES)
 # cycles, the counter and local gates in at most 2% of the cycles
 ACTIVITY_DIR ?= $(BUILD_DIR)/activity
 ACTIVITY_RTL ?= $(UNIT_SOURCES)
-ACTIVITY_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gate_activity -Itb \
+ACTIVITY_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gate_activity -Itb $(VERILATOR_DEFINES) \
   -o gate_activity
 
 .PHONY: gate-activity gate-activity-bad

@@ -17,9 +17,11 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
 
 # history macros
+export HISTORY_MACRO = fakeram_256x128
+export HISTORY_MACROS = 16
 MACRO_VIEWS = $(PLATFORM_DIR)
-export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/$(HISTORY_MACRO).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/$(HISTORY_MACRO).lib
 
 # corners: slow for setup, fast for hold
 export CORNERS = slow fast

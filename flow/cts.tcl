@@ -61,7 +61,7 @@ detailed_placement
 # the net here and hung on an earlier level of the built tree in post_cts.tcl,
 # where the macro pin behind the gate is what the schedule times.
 set macro_names {}
-foreach cell [get_cells -filter "ref_name == fakeram_256x128"] {
+foreach cell [get_cells -filter "ref_name == $::env(HISTORY_MACRO)"] {
   dict set macro_names [get_full_name $cell] 1
 }
 set macro_clock_pins {}
@@ -70,8 +70,8 @@ foreach pin [all_registers -clock_pins] {
     lappend macro_clock_pins $pin
   }
 }
-if {[llength $macro_clock_pins] != 16} {
-  utl::error FLW 932 "expected 16 history macro clock pins, found [llength $macro_clock_pins]"
+if {[llength $macro_clock_pins] != $::env(HISTORY_MACROS)} {
+  utl::error FLW 932 "expected $::env(HISTORY_MACROS) history macro clock pins, found [llength $macro_clock_pins]"
 }
 set ::macro_clock_pins {}
 set ::macro_gate_pins {}

@@ -15,64 +15,108 @@ proc microns {value} {
 }
 
 # history macros
+set macro_master $::env(HISTORY_MACRO)
+set macro_count $::env(HISTORY_MACROS)
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+  if {[[$inst getMaster] getName] ne $macro_master} {
     continue
   }
-  if {![regexp {u_ram_s([0-3])_r([0-3])} [$inst getName] -> slice row]} {
+  if {![regexp {u_ram_s([0-3])_[rp]([0-3])} [$inst getName] -> slice row]} {
     utl::error FLW 921 "history macro [$inst getName] has no slice and row in its name"
   }
   dict set macros $slice,$row $inst
 }
-if {[dict size $macros] != 16} {
-  utl::error FLW 922 "found [dict size $macros] of the 16 history macros"
+if {[dict size $macros] != $macro_count} {
+  utl::error FLW 922 "found [dict size $macros] of the $macro_count history macros"
 }
 
 set master [[dict get $macros 0,0] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
 set core_width [expr {[$core xMax] - [$core xMin]}]
-set channel [expr {($core_width - 8 * $macro_width) / 4}]
-set channel [expr {$channel - $channel % 2}]
-set pair_pitch [expr {2 * $macro_width + $channel}]
-puts "Floorplan: pin channels [microns $channel] um"
-
-# Banks: slices 0 and 1 north, 2 and 3 south, four adjacent macros a slice. Each pair
-# faces its pins into one channel, pairs stand back to back, and clock, address and
-# control pins (top of the LEF) face the band.
 set north_top [expr {[$core yMax] - $macro_height}]
 set south_bottom [$core yMin]
-dict for {key inst} $macros {
-  lassign [split $key ,] slice row
-  set position [expr {4 * ($slice % 2) + $row}]
-  set pair [expr {$position / 2}]
-  set member [expr {$position % 2}]
-  set x [expr {[$core xMin] + $pair * $pair_pitch + $member * ($macro_width + $channel)}]
-  if {$slice < 2} {
-    set y $north_top
-    set orientation [expr {$member == 0 ? "R180" : "MX"}]
-  } else {
-    set y $south_bottom
-    set orientation [expr {$member == 0 ? "MY" : "R0"}]
-  }
-  place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
-    -orientation $orientation -exact
-  set box [$inst getBBox]
-  if {[$box xMin] != $x || [$box yMin] != $y} {
-    utl::error FLW 923 "[$inst getName] landed at [$box xMin] [$box yMin], not $x $y"
-  }
-}
-foreach inst [dict values $macros] {
-  $inst setPlacementStatus LOCKED
-}
 
-# Channels carry pin access only, so no cell is placed in them.
-foreach bottom [list $south_bottom $north_top] {
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set left [expr {[$core xMin] + $pair * $pair_pitch + $macro_width}]
-    odb::dbBlockage_create $block $left $bottom [expr {$left + $channel}] \
-      [expr {$bottom + $macro_height}]
+if {$macro_count == 16} {
+  set channel [expr {($core_width - 8 * $macro_width) / 4}]
+  set channel [expr {$channel - $channel % 2}]
+  set pair_pitch [expr {2 * $macro_width + $channel}]
+  puts "Floorplan: pin channels [microns $channel] um"
+
+  # Banks: slices 0 and 1 north, 2 and 3 south, four adjacent macros a slice. Each pair
+  # faces its pins into one channel, pairs stand back to back, and clock, address and
+  # control pins (top of the LEF) face the band.
+  dict for {key inst} $macros {
+    lassign [split $key ,] slice row
+    set position [expr {4 * ($slice % 2) + $row}]
+    set pair [expr {$position / 2}]
+    set member [expr {$position % 2}]
+    set x [expr {[$core xMin] + $pair * $pair_pitch + $member * ($macro_width + $channel)}]
+    if {$slice < 2} {
+      set y $north_top
+      set orientation [expr {$member == 0 ? "R180" : "MX"}]
+    } else {
+      set y $south_bottom
+      set orientation [expr {$member == 0 ? "MY" : "R0"}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
+      -orientation $orientation -exact
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      utl::error FLW 923 "[$inst getName] landed at [$box xMin] [$box yMin], not $x $y"
+    }
+  }
+  foreach inst [dict values $macros] {
+    $inst setPlacementStatus LOCKED
+  }
+
+  # Channels carry pin access only, so no cell is placed in them.
+  foreach bottom [list $south_bottom $north_top] {
+    for {set pair 0} {$pair < 4} {incr pair} {
+      set left [expr {[$core xMin] + $pair * $pair_pitch + $macro_width}]
+      odb::dbBlockage_create $block $left $bottom [expr {$left + $channel}] \
+        [expr {$bottom + $macro_height}]
+    }
+  }
+} else {
+  # Four wide macros a bank, each with its pins west into a channel of its
+  # own, so no two pin edges share a channel: slices 0 and 1 north, 2 and 3
+  # south, pair 0 of a slice west of pair 1. Clock, address and control pins
+  # face the band (R0 south, MX north).
+  set channel [expr {($core_width - 4 * $macro_width) / 4}]
+  set channel [expr {$channel - $channel % 2}]
+  set column_pitch [expr {$macro_width + $channel}]
+  puts "Floorplan: pin channels [microns $channel] um"
+
+  dict for {key inst} $macros {
+    lassign [split $key ,] slice pair
+    set column [expr {2 * ($slice % 2) + $pair}]
+    set x [expr {[$core xMin] + $column * $column_pitch + $channel}]
+    if {$slice < 2} {
+      set y $north_top
+      set orientation MX
+    } else {
+      set y $south_bottom
+      set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] \
+      -orientation $orientation -exact
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      utl::error FLW 923 "[$inst getName] landed at [$box xMin] [$box yMin], not $x $y"
+    }
+  }
+  foreach inst [dict values $macros] {
+    $inst setPlacementStatus LOCKED
+  }
+
+  foreach bottom [list $south_bottom $north_top] {
+    for {set column 0} {$column < 4} {incr column} {
+      set left [expr {[$core xMin] + $column * $column_pitch}]
+      odb::dbBlockage_create $block $left $bottom [expr {$left + $channel}] \
+        [expr {$bottom + $macro_height}]
+    }
   }
 }
 

@@ -19,8 +19,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
-if {$macro_count != 16} {
-  utl::error FLW 901 "expected 16 history macros, found $macro_count"
+if {$macro_count != $::env(HISTORY_MACROS)} {
+  utl::error FLW 901 "expected $::env(HISTORY_MACROS) history macros, found $macro_count"
 }
 
 set utilization $::env(FLOORPLAN_ROW_UTILIZATION)
@@ -48,8 +48,8 @@ if {(round(($margin + $core_height) * 1000) - 72) % 48 != 0} {
   utl::error FLW 904 "core top [expr {$margin + $core_height}] um puts the north bank's pins off the M4 tracks"
 }
 
-# A bank of eight macros and four pin channels must fit across the core.
-set bank_width [expr {8 * $macro_width + 4 * $::env(FLOORPLAN_MIN_CHANNEL)}]
+# A bank of half the macros and four pin channels must fit across the core.
+set bank_width [expr {$macro_count / 2 * $macro_width + 4 * $::env(FLOORPLAN_MIN_CHANNEL)}]
 if {$core_width < $bank_width} {
   utl::error FLW 902 [format "the banks need a %.1f um core, the die gives %.1f um" $bank_width $core_width]
 }

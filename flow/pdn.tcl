@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # history macros: their M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name history -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
+define_pdn_grid -name history -macro -cells $::env(HISTORY_MACRO) -voltage_domains CORE -halo 0
 add_pdn_connect -grid history -layers {M4 M5}
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis.

@@ -60,7 +60,7 @@ estimate_parasitics -global_routing
 # Nominal tree
 set ::scheduled_cells {}
 set ::macro_names {}
-foreach cell [get_cells -filter "ref_name == fakeram_256x128"] {
+foreach cell [get_cells -filter "ref_name == $::env(HISTORY_MACRO)"] {
   dict set ::macro_names [get_full_name $cell] 1
 }
 
@@ -289,7 +289,7 @@ set center_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) 
 set slices {}
 set sinks {}
 foreach name $::macro_clock_pins gate_pin $::macro_gate_pins {
-  if {![regexp {u_ram_s(\d)_r(\d)} $name -> slice row]} {
+  if {![regexp {u_ram_s(\d)_[rp](\d)} $name -> slice row]} {
     utl::error FLW 941 "history macro $name has no slice and row in its name"
   }
   dict lappend slices $slice $gate_pin

@@ -13,7 +13,7 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 def platform_lefs():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef"]
+             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef", "fakeram7_256x256.lef"]
     return [os.path.join(platform, "lef", name) for name in names]
 
 

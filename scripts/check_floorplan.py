@@ -8,7 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-MACRO = "fakeram_256x128"
 MIN_ROW_WIDTH_UM = 14.0
 MAX_UTILIZATION_PCT = 75.0
 UTILIZATION_TOLERANCE_PCT = 3.0
@@ -18,15 +17,23 @@ SIDES = {
     "east": ["pl_*", "thru_in"],
     "south": ["apb_*", "irq", "pclk", "presetn", "core_rst_n", "scan_*"],
 }
-# DEF orientations: R0 = N, MY = FN, MX = FS, R180 = S
-BANK_ORIENTATIONS = {"south": ("FN", "N"), "north": ("S", "FS")}
+# DEF orientations: R0 = N, MY = FN, MX = FS, R180 = S. Sixteen narrow macros
+# stand in facing pairs; eight wide ones all turn their pins west.
+BANK_ORIENTATIONS = {16: {"south": ("FN", "N"), "north": ("S", "FS")},
+                     8: {"south": ("N", "N"), "north": ("FS", "FS")}}
 BANK_SLICES = {"north": (0, 1), "south": (2, 3)}
 
 
 def read_config(path):
     settings = {}
+    depth = 0
     with open(path) as handle:
         for line in handle:
+            depth += bool(re.match(r"\s*if(n?eq|n?def)\b", line)) - bool(re.match(r"\s*endif\b", line))
+            include = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if include and depth == 0:
+                settings.update(read_config(os.path.join(os.path.dirname(path), include.group(1))))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -113,13 +120,15 @@ class Checker:
         self.margin = float(settings.get("FLOORPLAN_MARGIN", "0"))
         llx, lly, urx, ury = design["die"]
         self.core = (llx + self.margin, lly + self.margin, urx - self.margin, ury - self.margin)
-        self.macros = {name: entry for name, entry in design["components"].items() if entry[0] == MACRO}
+        self.macro = settings["HISTORY_MACRO"]
+        self.count = int(settings["HISTORY_MACROS"])
+        self.macros = {name: entry for name, entry in design["components"].items() if entry[0] == self.macro}
 
     def record(self, name, passed, detail):
         self.results.append((name, passed, detail))
 
     def macro_box(self, location):
-        width, height = self.sizes[MACRO]
+        width, height = self.sizes[self.macro]
         return (location[0], location[1], location[0] + width, location[1] + height)
 
     def check_layers(self):
@@ -137,10 +146,11 @@ class Checker:
 
     def check_macros(self):
         problems = []
-        if len(self.macros) != 16:
+        per_bank = self.count // 2
+        if len(self.macros) != self.count:
             problems.append(f"{len(self.macros)} macros")
         for bank, entries in self.banks().items():
-            if len(entries) != 8:
+            if len(entries) != per_bank:
                 problems.append(f"{bank} bank holds {len(entries)}")
                 continue
             for index, (_, name, location) in enumerate(entries):
@@ -149,22 +159,29 @@ class Checker:
                 edge = self.core[3] if bank == "north" else self.core[1]
                 if abs(flush - edge) > 0.001:
                     problems.append(f"{name} not flush with the {bank} core edge")
-                if location[2] != BANK_ORIENTATIONS[bank][index % 2]:
+                if location[2] != BANK_ORIENTATIONS[self.count][bank][index % 2]:
                     problems.append(f"{name} is {location[2]}")
-                slice_row = re.search(r"u_ram_s(\d)_r(\d)", name)
-                expected = BANK_SLICES[bank][index // 4]
+                slice_row = re.search(r"u_ram_s(\d)_[rp](\d)", name)
+                expected = BANK_SLICES[bank][index // (per_bank // 2)]
                 if not slice_row or int(slice_row.group(1)) != expected:
                     problems.append(f"{name} at position {index} of the {bank} bank")
-        self.record("macros", not problems, "; ".join(problems[:6]) or "16 macros in two banks, pins toward the band")
+        self.record("macros", not problems,
+                    "; ".join(problems[:6]) or f"{self.count} macros in two banks, pins toward the band")
 
     def channels(self):
-        width = self.sizes[MACRO][0]
         result = []
         for bank, entries in self.banks().items():
-            for first in range(0, len(entries) - 1, 2):
-                left = self.macro_box(entries[first][2])
-                right = self.macro_box(entries[first + 1][2])
-                result.append((left[2], left[1], right[0], left[3]))
+            if self.count == 16:
+                for first in range(0, len(entries) - 1, 2):
+                    left = self.macro_box(entries[first][2])
+                    right = self.macro_box(entries[first + 1][2])
+                    result.append((left[2], left[1], right[0], left[3]))
+                continue
+            west = self.core[0]
+            for _, _, location in entries:
+                box = self.macro_box(location)
+                result.append((west, box[1], box[0], box[3]))
+                west = box[2]
         return result
 
     def check_channels(self):
@@ -177,7 +194,7 @@ class Checker:
             if not covered:
                 problems.append(f"no placement blockage over the channel at x {box[0]:.2f}")
             for name, (master, location) in self.design["components"].items():
-                if master != MACRO and location and box[0] < location[0] < box[2] and box[1] < location[1] < box[3]:
+                if master != self.macro and location and box[0] < location[0] < box[2] and box[1] < location[1] < box[3]:
                     problems.append(f"{name} in the channel at x {box[0]:.2f}")
                     break
         self.record("channel_keepouts", not problems and len(self.channels()) == 8,
@@ -203,7 +220,7 @@ class Checker:
         cell_area = 0.0
         unknown = set()
         for master, _ in self.design["components"].values():
-            if master == MACRO or master.startswith("TAPCELL"):
+            if master == self.macro or master.startswith("TAPCELL"):
                 continue
             if master not in self.sizes:
                 unknown.add(master)
@@ -216,7 +233,8 @@ class Checker:
         measured = 100 * cell_area / row_area
         target = 100 * float(self.settings["FLOORPLAN_ROW_UTILIZATION"])
         minimum_channel = float(self.settings.get("FLOORPLAN_MIN_CHANNEL", "4"))
-        bank_limited = self.core[2] - self.core[0] < 8 * self.sizes[MACRO][0] + 4 * minimum_channel + 0.06
+        bank_width = self.count // 2 * self.sizes[self.macro][0]
+        bank_limited = self.core[2] - self.core[0] < bank_width + 4 * minimum_channel + 0.06
         low_ok = measured >= target - UTILIZATION_TOLERANCE_PCT or bank_limited
         note = ", the banks set the outline" if bank_limited else ""
         self.record("utilization", low_ok and measured <= MAX_UTILIZATION_PCT,
@@ -226,7 +244,7 @@ class Checker:
     def check_pins(self):
         problems = []
         llx, lly, urx, ury = self.design["die"]
-        band = (self.core[1] + self.sizes[MACRO][1], self.core[3] - self.sizes[MACRO][1])
+        band = (self.core[1] + self.sizes[self.macro][1], self.core[3] - self.sizes[self.macro][1])
         by_edge_layer = defaultdict(list)
         for name, pin in self.design["pins"].items():
             if name in ("VDD", "VSS"):
@@ -340,7 +358,7 @@ def lef_paths(settings):
     tags = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
     vts = settings.get("ASAP7_USE_VT", "RVT").split()
     paths = [os.path.join(platform, f"asap7sc7p5t_28_{tags[vt]}_1x_220121a.lef") for vt in vts]
-    return paths + [os.path.join(platform, f"{MACRO}.lef")]
+    return paths + [os.path.join(platform, f"{settings['HISTORY_MACRO']}.lef")]
 
 
 def main():

@@ -50,7 +50,7 @@ set clock_pins {}
 set data_pins {}
 set counts {}
 foreach cell [all_registers -cells -rise_clock clk_core] {
-  if {[get_property $cell ref_name] eq "fakeram_256x128"} continue
+  if {[get_property $cell ref_name] eq [setting HISTORY_MACRO fakeram_256x128]} continue
   set name [get_full_name $cell]
   set group rest
   foreach {candidate pattern} $patterns {
@@ -73,7 +73,7 @@ foreach {group pattern} $patterns {
 }
 
 # The macros launch as one group: read data leaves every macro clock pin
-set macro_cells [get_cells -filter "ref_name == fakeram_256x128"]
+set macro_cells [get_cells -filter "ref_name == [setting HISTORY_MACRO fakeram_256x128]"]
 dict set counts macros [llength $macro_cells]
 foreach cell $macro_cells {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {

@@ -7,6 +7,7 @@ foreach vt {L R SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/fakeram7_256x256.lef
 read_def $::env(LAYOUT_DEF)
 
 set_thread_count 1

@@ -21,13 +21,13 @@ proc load_layout {corner} {
       read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*]] 0]
     }
   }
-  read_liberty $nldm/fakeram_256x128.lib
+  read_liberty $nldm/[setting HISTORY_MACRO fakeram_256x128].lib
 
   if {[setting LAYOUT_DB ""] ne ""} {
     read_db $::env(LAYOUT_DB)
   } elseif {[setting LAYOUT_DEF ""] ne ""} {
     foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-      asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef] {
+      asap7sc7p5t_28_SL_1x_220121a.lef [setting HISTORY_MACRO fakeram_256x128].lef] {
       read_lef $platform/lef/$lef
     }
     read_def $::env(LAYOUT_DEF)
@@ -52,10 +52,10 @@ proc load_layout {corner} {
 # Clock pins of the history macros, grouped by slice (macro_s0 to macro_s3)
 proc macro_clock_groups {} {
   set groups {}
-  foreach cell [get_cells -filter "ref_name == fakeram_256x128"] {
+  foreach cell [get_cells -filter "ref_name == [setting HISTORY_MACRO fakeram_256x128]"] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {![get_property $pin is_clock]} continue
-      if {![regexp {u_ram_s(\d+)_r\d+} [get_full_name $pin] -> slice]} {
+      if {![regexp {u_ram_s(\d+)_[rp]\d+} [get_full_name $pin] -> slice]} {
         error "macro [get_full_name $cell] is not named by slice and row"
       }
       dict lappend groups macro_s$slice $pin

@@ -29,7 +29,7 @@ foreach clock [get_clocks *] {
   set name [get_full_name $clock]
   set registers {}
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq [setting HISTORY_MACRO fakeram_256x128]} continue
     # A register that this clock reaches only through a disabled path has no arrival.
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]

@@ -14,7 +14,6 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 KIT_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
               "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
               "asap7sc7p5t_SEQ_RVT_TT_220101.v")
-OWN_MODELS = (ROOT / "tb" / "models" / "fakeram_256x128.sv",)
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|HB\d|INV)")
@@ -203,6 +202,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--extra", type=int, default=64, help="cycles past the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--macro-model", default=str(ROOT / "tb" / "models" / "fakeram_256x128.sv"),
+                        help="simulation model of the history macro")
     parser.add_argument("--simulator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--chain-report", help="the stitching step's chain report, held against the netlist")
     parser.add_argument("--out", help="file for the key value summary")
@@ -230,7 +231,7 @@ def main():
     # Simulation
     cells = {cell for cell, name, pins in instances}
     missing = kit_models(cells, os.environ.get("FLOW_HOME", "/opt/orfs/flow"), work / "cells.v")
-    own = [str(path) for path in OWN_MODELS]
+    own = [args.macro_model]
     missing = [cell for cell in missing if not any(cell in path for path in own)]
     if missing:
         print("scan_shift_sim: FAIL, no model for %s" % ", ".join(missing))

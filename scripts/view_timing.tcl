@@ -66,7 +66,7 @@ foreach port [all_inputs] {
 # latest arrival and the early one with the earliest.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-set macros [get_lib_cells -quiet */fakeram_256x128]
+set macros [get_lib_cells -quiet */fakeram*]
 if {[llength $macros]} {
   set_timing_derate -cell_delay -early 1.0 $macros
   set_timing_derate -cell_delay -late 1.0 $macros
