@@ -828,6 +828,12 @@ the four macros of its row in cycle P-1 and writes them in cycle P. A byte found
 changed sets its ``CHANGE_MAPn`` bit at the end of cycle P and the slice's
 change bit in ``INT_STATUS`` at the end of cycle P+1.
 
+In the eight-macro derivative each macro holds two rows of one slice
+(specification, section Eight-macro derivative). The four macros that hold the
+row are read and written in the same cycles, and a macro is busy in the
+read-modify-write cycles of both its rows, so a capture waits for either row's.
+The word captured and every other cycle in this document are the same.
+
 Example. To read slice 2, row 0, MFAS 0x40, software writes ``0x840`` to
 ``HIST_ADDR`` (macro 8), polls ``HIST_STATUS`` until it reads 0, and reads
 ``HIST_DATA0`` to ``HIST_DATA3``. Bits [7:0] of ``HIST_DATA0`` are OA1 (``0xF6``),

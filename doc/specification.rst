@@ -884,7 +884,9 @@ Layers and power
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1 and M2
 rails under the rows, sparse vertical M5 straps that also join the macros' M4
-supply pins, and an M8/M9 mesh whose M9 straps are the block's supply pins.
+supply pins, narrow M6 and M7 straps (one pair every 10.8 um) that carry the
+M5 straps up to M8, and an M8/M9 mesh whose M9 straps are the block's supply
+pins.
 
 Static IR drop must stay within 3% on each rail. The analysis assumes 4 mW in
 each macro with all sixteen active, which is 64 mW or about 100 mA at 0.63 V for
@@ -2006,15 +2008,15 @@ write.
 
 After lock the macros hold random or stale data in both halves. A row written
 in the priming multiframe keeps the other half's stale bytes only until that
-row's own write 239 words later, and the priming multiframe writes every row
+other row's write 239 words later, and the priming multiframe writes every row
 at every MFAS, so both halves hold the last multiframe's bytes when primed is
 set. The primed flag, the change maps and the TTI trackers are unchanged.
 
 Each macro is busy in four cycles of every 956 valid words (read and write of
 two rows). Its clock gate opens in these cycles, in the readout's issue cycle
 and in reset, so each gate opens twice as often as in release 4.0 and there are
-half as many. With equal energy per edge the macro power estimate stays the
-same.
+half as many. With equal energy per edge the switching part of the macro power
+estimate stays the same, and the macros' leakage halves (128.9 uW a macro).
 
 For the readout, ``HIST_ADDR`` names m = 4s + r. The history issues the read of
 macro (s, r/2) in the first cycle in which that macro is not busy, and the next
@@ -2022,17 +2024,29 @@ cycle captures half r mod 2 into ``HIST_DATA0`` to ``HIST_DATA3``. A readout of
 row 2p+1 in an idle cycle between the two rows' writes returns the last
 multiframe's row 2p+1 (that half has not been written yet in this frame).
 
+A readout now also waits through the other row's two busy cycles of its macro,
+so in 4 of every 956 cycles instead of 2 the capture comes up to two cycles
+later than in release 4.0. The word returned is the same, because the other
+row's write puts that half back unchanged. ``HIST_STATUS`` is read from
+``pclk`` through the synchronized handshake, so software sees at most a longer
+busy, never another word.
+
 Two paths are new at one cycle:
 
 * the write data: macro output, the half multiplexer in the band and back to
-  the same macro's write pins. From the SS estimate it takes about 430 ps of
-  775 ps (clock to output 218 ps with the 10% derate, about 60 ps of wire and
-  buffers each way, the multiplexer and 50 ps setup). Launch and capture are
-  the same macro clock pin, so the early schedule of the macro group does not
-  move it, and hold has the clock to output.
+  the same macro's write pins. From the SS estimate it takes about 430 to
+  450 ps of 775 ps (clock to output 218 ps with the 10% derate, about 60 ps of
+  wire and buffers each way, the multiplexer and 50 ps setup). Launch and
+  capture are the same macro clock pin, so the early schedule of the macro
+  group does not move it, and hold has the clock to output. The multiplexer's
+  select is a register of each macro (``write_high``), loaded with row bit 0 at
+  the read, so the 2,048 selects do not load ``compare_row``, which feeds the
+  change maps on a path with about 37 ps to spare at 800 ps.
 * the macro clock gate's enable, now the OR of both rows' read and write
-  terms and the readout. It comes from the same registers through one more OR
-  level than in release 4.0, against the gate's lead of about 120 ps.
+  terms and the readout, against the gate's lead of about 120 ps. Release
+  4.0's enable path had 44.3 ps at 800 ps. Each term decodes the pair from
+  row bit 1 alone (and macro number bits 3:1 for the readout), which is no
+  deeper than release 4.0's decode of two row bits.
 
 The read-to-compare path is release 4.0's: a 2:1 macro select and a 2:1 half
 select take the place of the 4:1 row select.
@@ -2077,15 +2091,17 @@ blockage, because a row piece of 6 um gets no tap cell.
 
 The band is unchanged in size, so its rows are release 4.0's. Synthesis adds
 the 2,048 half multiplexers of the write data (about 200 um2 with their
-buffers), so the band's rows are about two points fuller. Each slice's
+buffers), so the band's rows (13,870 um2) are about 1.5 points fuller. Each slice's
 new-word register, half multiplexers, compare and change flags are placed
 at its bank's mouth, under its two macros.
 
-Power grid. The macro's supply pins are M4 stripes across its width, as on
-the 256 x 128 macro, and the M5 straps that cross the macro join them. The IR
-analysis takes 8 mW in each macro (two 128-bit rows of 4 mW), 64 mW in all, on
-half as many supply connections, so the drop under each macro is expected to be
-about twice release 4.0's local share.
+Power grid. The grid is release 4.0's. The macro's supply pins are M4 stripes
+across its width, as on the 256 x 128 macro, and the M5 straps that cross the
+macro join them. The IR analysis takes 8 mW in each macro (two 128-bit rows of
+4 mW), 64 mW in all. A bank draws 32 mW over 133 um of macro in both products,
+so each M5 strap pair (10.8 um pitch) carries about 2.6 mW either way, and a
+33.25 um macro meets three pairs where a 16.72 um one met one or two. The drop
+is therefore expected near release 4.0's.
 
 Clock. The eight macro clock pins are at the band edge of each macro's pin
 edge. They are scheduled early, as in release 4.0, in groups of one bank
@@ -2137,6 +2153,15 @@ Targets and where they are checked
    * - each macro clock gate open only in its access cycles out of reset, the
        other new gates in at most 2% of the cycles
      - the gate activity check on the workload
+   * - the eight-macro derivative: every target above at 800 ps, power at most
+       104 mW, 8 mW a macro in the drop analysis (release 5.0)
+     - sign-off under ``signoff/dfr_m8_1g25.toml``, the own checks, offset table
+       (``doc/offsets_m8.rst``) and CI floorplan check (R0 and MX, pins west,
+       one channel a macro) on the derivative's build
+   * - the paired history: both rows of a macro, readouts between them, stale
+       halves after lock
+     - the locked testbench and the extra bench ``history_pair_tb`` on the
+       derivative
    * - one payload word per cycle
      - the testbench workload run
    * - latency 6 cycles, every word exactly once
