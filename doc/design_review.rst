@@ -46,6 +46,17 @@ counter loops, the through-bus at exactly two cycles, the ``pl_`` and ``rx_``
 port registers at 445 and 355 ps, shift mode at 10 ns and power at both
 clocks. It gave T1 to T9, and found every named case holding on release
 3.0's layout at 800 ps, the macro paths as estimates.
+The plan of the eight-macro derivative (specification, section Eight-macro
+derivative) was reviewed before its first layout, from the requirements, that
+plan and the kit's views of the two macros alone, on worked cases: row 2p and
+then row 2p+1 written at one MFAS in one frame, the first multiframe after
+lock with stale halves, a readout of row 2p+1 between the two rows' writes,
+the macro gate's enable for two rows at SS and FF at 800 ps, the half select
+as a mutant, pin escape through the channels, IR with 8 mW in half as many
+macros, the macro read into the compare with the macro clock early, and the
+spares' reach. It gave D1 to D6, and found the read-modify-write, priming,
+the readout's word, reset, scan shift, re-lock, resync, the pin escape
+budget, the write-data loop and the spares' reach as the plan gave them.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -516,3 +527,62 @@ in ``runs/``, not here.
        miter, which failed on a copy with the group select swapped, and the
        locked testbench passes unchanged.
      - module miter, endpoint classes on the rebuild
+   * - D1
+     - The macro gate's enable (and the macro's enable and write pins) for
+       two rows: one more OR level on a path with 44.3 ps at 800 ps in
+       release 4.0 (about 550 ps of logic in eight levels) leaves -25 to
+       +4 ps at SS.
+     - medium
+     - Each term decodes the pair from row bit 1, and the readout from macro
+       number bits 3:1, so the enable is no deeper than release 4.0's.
+       Hold at FF gains the gate's lead as before.
+     - sign-off slack (gating) at 800 ps on the derivative; gate activity
+       check with eight gates
+   * - D2
+     - The write half select hangs 2,048 multiplexer selects on
+       ``compare_row``, which feeds the change maps with 37.3 ps to spare at
+       800 ps; one more buffer level leaves about 0 to 7 ps.
+     - medium
+     - Each macro has its own write-half register (``write_high``), loaded
+       with row bit 0 at the read, so ``compare_row`` keeps release 4.0's
+       fanout.
+     - sign-off slack at 800 ps on the derivative
+   * - D3
+     - A swapped or stuck half select (write, compare or readout) is caught
+       by no planned run: the workload has no readout, and a compare mutant
+       shows only once a slice is primed, 244,736 words after lock.
+     - medium
+     - An extra bench of the paired history (``history_pair_tb``), written
+       from the specification, primes in about a thousand overhead words and
+       checks both rows of a pair at one MFAS, readouts between the writes
+       and stale halves. The derivative's deliberate faults include a write
+       that loses the other half. CI runs the derivative's design and bench.
+     - ``history_pair_tb``, sign-off mutants and faults under
+       ``signoff/dfr_m8_1g25.toml``
+   * - D4
+     - The plan expected about twice release 4.0's local drop under each
+       macro, but a bank draws 32 mW over 133 um of macro in both products,
+       so each strap pair carries about 2.6 mW either way. The M6 and M7
+       straps were missing from the layers paragraph.
+     - low
+     - The estimate is corrected to near release 4.0's drop, and the
+       layers paragraph names the M6 and M7 straps.
+     - sign-off IR drop at 8 mW a macro
+   * - D5
+     - A readout of row 2p issued while row 2p+1 is read or written waits
+       two more cycles than in release 4.0, in 4 of every 956 cycles
+       instead of 2.
+     - low
+     - The specification and the interface document state it. The word is
+       the same, and ``HIST_STATUS`` crosses to ``pclk`` through the
+       handshake, so software sees at most a longer busy.
+     - ``history_pair_tb`` (readouts between the writes), locked testbench
+       history run
+   * - D6
+     - The targets table had no rows for the derivative, and the offset table
+       and the floorplan check's orientations were release 4.0's only.
+     - low
+     - The targets table names the derivative's configuration, its offset
+       table (``doc/offsets_m8.rst``) and the floorplan check's R0 and MX
+       banks with one channel a macro.
+     - sign-off under ``signoff/dfr_m8_1g25.toml``, CI floorplan check

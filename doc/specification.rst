@@ -2048,8 +2048,11 @@ Two paths are new at one cycle:
   row bit 1 alone (and macro number bits 3:1 for the readout), which is no
   deeper than release 4.0's decode of two row bits.
 
-The read-to-compare path is release 4.0's: a 2:1 macro select and a 2:1 half
-select take the place of the 4:1 row select.
+The read-to-compare path is release 4.0's: one 4:1 select over the slice's
+four row halves (two macros, two halves each) takes the place of the 4:1 select
+over four macros. Written as a macro select followed by a half select, it put
+1,024 select loads on ``compare_row[1]`` and brought the path to the change
+flags to -0.3 ps in synthesis at 800 ps.
 
 Floorplan
 ---------

@@ -3,6 +3,8 @@
 // MFAS while the slice's bytes go into its new-word register; the next cycle compares the
 // old and new bytes, sets the change maps and writes the new word back. A primed flag per
 // slice keeps stale contents out of the change maps and the TTI acceptance counters.
+// With HISTORY_PAIRED, macro (s, p) keeps rows 2p and 2p+1 of slice s in its low and high
+// halves, and every write carries the other row's half over from the read of the cycle before.
 module oh_history #(
   parameter int TCM_LEVELS = 1
 ) (
@@ -38,12 +40,22 @@ module oh_history #(
   localparam logic [1:0] TTI_ROW [4] = '{2'd0, 2'd2, 2'd2, 2'd2};
   localparam int TTI_BYTE [4] = '{7, 9, 6, 3};
 
+`ifdef HISTORY_PAIRED
+  logic [7:0]   ram_enable;
+  logic [7:0]   ram_clk;
+  logic [7:0]   ram_write;
+  logic [7:0]   ram_address [8];
+  logic [255:0] ram_write_data [8];
+  logic [255:0] ram_read_data [8];
+`else
+
   logic [15:0]  ram_enable;
   logic [15:0]  ram_clk;
   logic [15:0]  ram_write;
   logic [7:0]   ram_address [16];
   logic [127:0] ram_write_data [16];
   logic [127:0] ram_read_data [16];
+`endif
 
   logic         compare_valid;
   logic [1:0]   compare_row;
@@ -52,7 +64,11 @@ module oh_history #(
   logic [127:0] old_word [4];
   logic [15:0]  byte_flag [4];
 
+`ifdef HISTORY_PAIRED
+  logic [7:0]   rmw_busy;
+`else
   logic [15:0]  rmw_busy;
+`endif
   logic [3:0]   pending_macro;
   logic [7:0]   pending_mfas;
   logic         hist_issue;
@@ -106,14 +122,84 @@ module oh_history #(
 
     assign new_word[s] = new_word_held;
 
+`ifdef HISTORY_PAIRED
+    logic [127:0] row_word [4];
+
+    // Keep this compare flat too: one 4:1 select over the four row halves of the slice.
+    assign row_word[0] = ram_read_data[2*s][127:0];
+    assign row_word[1] = ram_read_data[2*s][255:128];
+    assign row_word[2] = ram_read_data[2*s + 1][127:0];
+    assign row_word[3] = ram_read_data[2*s + 1][255:128];
+    assign old_word[s] = row_word[compare_row];
+`else
     // Keep this compare flat, because the macro's clock-to-output takes a quarter of the cycle.
     assign old_word[s] = ram_read_data[4*s + int'(compare_row)];
+`endif
 
     for (genvar c = 0; c < 16; c++) begin : g_byte
       assign byte_flag[s][c] = compare_valid & primed[s] & (|(old_word[s][8*c +: 8] ^ new_word[s][8*c +: 8]));
     end
   end
 
+`ifdef HISTORY_PAIRED
+  // macro ports, rows 2p and 2p+1 of a slice in macro 2s + p
+  for (genvar m = 0; m < 8; m++) begin : g_port
+    localparam int SLICE = m / 2;
+    localparam logic PAIR = 1'(m % 2);
+
+    logic rmw_read;
+    logic rmw_write;
+    logic write_high;
+
+    assign rmw_read = tag_oh & (tag_row[1] == PAIR);
+    assign rmw_write = compare_valid & (compare_row[1] == PAIR);
+    assign rmw_busy[m] = rmw_read | rmw_write;
+
+    assign ram_enable[m] = rmw_busy[m] | (hist_issue & (pending_macro[3:1] == 3'(m)));
+    assign ram_write[m] = rmw_write;
+
+    // Both rows and the readout open this gate.
+    clock_gate u_ram_gate (
+      .clk         (clk),
+      .enable      (ram_enable[m] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (ram_clk[m])
+    );
+
+    // The half select has a register of its own in each macro, so its 256 loads stay off
+    // compare_row, which has little slack to the change flags.
+    always_ff @(posedge clk) begin
+      if (rmw_read) begin
+        write_high <= tag_row[0];
+      end
+    end
+
+    // The macro has no write mask, so the other row's half is written back from the read of
+    // the cycle before. Its output still holds that read, since the gate gives no edge between.
+    assign ram_write_data[m][127:0] = write_high ? ram_read_data[m][127:0] : new_word[SLICE];
+    assign ram_write_data[m][255:128] = write_high ? new_word[SLICE] : ram_read_data[m][255:128];
+
+    always_comb begin
+      if (rmw_write) begin
+        ram_address[m] = write_address[SLICE];
+      end else if (rmw_read) begin
+        ram_address[m] = tag_mfas[8*SLICE +: 8];
+      end else begin
+        ram_address[m] = pending_mfas;
+      end
+    end
+  end
+
+  // macros
+  history_ram u_ram_s0_p0 (.clk(ram_clk[0]), .enable(ram_enable[0]), .write(ram_write[0]), .address(ram_address[0]), .write_data(ram_write_data[0]), .read_data(ram_read_data[0]));
+  history_ram u_ram_s0_p1 (.clk(ram_clk[1]), .enable(ram_enable[1]), .write(ram_write[1]), .address(ram_address[1]), .write_data(ram_write_data[1]), .read_data(ram_read_data[1]));
+  history_ram u_ram_s1_p0 (.clk(ram_clk[2]), .enable(ram_enable[2]), .write(ram_write[2]), .address(ram_address[2]), .write_data(ram_write_data[2]), .read_data(ram_read_data[2]));
+  history_ram u_ram_s1_p1 (.clk(ram_clk[3]), .enable(ram_enable[3]), .write(ram_write[3]), .address(ram_address[3]), .write_data(ram_write_data[3]), .read_data(ram_read_data[3]));
+  history_ram u_ram_s2_p0 (.clk(ram_clk[4]), .enable(ram_enable[4]), .write(ram_write[4]), .address(ram_address[4]), .write_data(ram_write_data[4]), .read_data(ram_read_data[4]));
+  history_ram u_ram_s2_p1 (.clk(ram_clk[5]), .enable(ram_enable[5]), .write(ram_write[5]), .address(ram_address[5]), .write_data(ram_write_data[5]), .read_data(ram_read_data[5]));
+  history_ram u_ram_s3_p0 (.clk(ram_clk[6]), .enable(ram_enable[6]), .write(ram_write[6]), .address(ram_address[6]), .write_data(ram_write_data[6]), .read_data(ram_read_data[6]));
+  history_ram u_ram_s3_p1 (.clk(ram_clk[7]), .enable(ram_enable[7]), .write(ram_write[7]), .address(ram_address[7]), .write_data(ram_write_data[7]), .read_data(ram_read_data[7]));
+`else
   // macro ports
   for (genvar m = 0; m < 16; m++) begin : g_port
     localparam int SLICE = m / 4;
@@ -168,6 +254,7 @@ module oh_history #(
   history_ram u_ram_s3_r1 (.clk(ram_clk[13]), .enable(ram_enable[13]), .write(ram_write[13]), .address(ram_address[13]), .write_data(ram_write_data[13]), .read_data(ram_read_data[13]));
   history_ram u_ram_s3_r2 (.clk(ram_clk[14]), .enable(ram_enable[14]), .write(ram_write[14]), .address(ram_address[14]), .write_data(ram_write_data[14]), .read_data(ram_read_data[14]));
   history_ram u_ram_s3_r3 (.clk(ram_clk[15]), .enable(ram_enable[15]), .write(ram_write[15]), .address(ram_address[15]), .write_data(ram_write_data[15]), .read_data(ram_read_data[15]));
+`endif
 
   // change maps, set wins over W1C
   // A map changes only at a compare or a clear, so its clock is gated by those.
@@ -270,7 +357,11 @@ module oh_history #(
   end
 
   // software read in an idle cycle of the macro
+`ifdef HISTORY_PAIRED
+  assign hist_issue = hist_busy & ~hist_inflight & ~hist_request & ~rmw_busy[pending_macro[3:1]];
+`else
   assign hist_issue = hist_busy & ~hist_inflight & ~hist_request & ~rmw_busy[pending_macro];
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -305,7 +396,11 @@ module oh_history #(
     if (rst) begin
       hist_data <= '0;
     end else begin
+`ifdef HISTORY_PAIRED
+      hist_data <= inflight_macro[0] ? ram_read_data[inflight_macro[3:1]][255:128] : ram_read_data[inflight_macro[3:1]][127:0];
+`else
       hist_data <= ram_read_data[inflight_macro];
+`endif
     end
   end
 

@@ -3,14 +3,19 @@
 module gate_activity;
 
   localparam int LOCAL_GATES = 2;
+`ifdef HISTORY_PAIRED
+  localparam int MACROS = 8;
+`else
+  localparam int MACROS = 16;
+`endif
   localparam real COUNTER_SHARE_LIMIT = 0.02;
 
   dfr_tb u_bench ();
 
   int cycles;
-  int macro_open [16];
-  int macro_access [16];
-  int macro_idle [16];
+  int macro_open [MACROS];
+  int macro_access [MACROS];
+  int macro_idle [MACROS];
   int counter_open [4];
   int local_open [LOCAL_GATES];
   logic active;
@@ -25,7 +30,7 @@ module gate_activity;
     end
   end
 
-  for (genvar m = 0; m < 16; m++) begin : g_macro
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
     always @(negedge u_bench.clk_core) begin
       if (active) begin
         if (u_bench.dut.u_history.g_port[m].u_ram_gate.enable || u_bench.dut.u_history.g_port[m].u_ram_gate.test_enable) begin
@@ -71,7 +76,7 @@ module gate_activity;
       $display("GATE ACTIVITY FAIL: the workload ran %0d cycles, too few to judge", cycles);
       failures++;
     end
-    for (int m = 0; m < 16; m++) begin
+    for (int m = 0; m < MACROS; m++) begin
       $display("macro %2d open %5d access %5d open without access %5d", m, macro_open[m], macro_access[m], macro_idle[m]);
       if (macro_idle[m] != 0 || macro_access[m] == 0) begin
         failures++;
