@@ -13,6 +13,8 @@ HISTORY_MACRO = fakeram7_256x256
 MACRO_MODEL = tests/models/fakeram7_256x256.sv
 SIGNOFF_CONFIGS = signoff/dfr_m8_1g25.toml
 DOC_SUFFIX = _m8
+ACTIVITY_FAULT = tests/faults/paired_gate_always_open.patch
+ACTIVITY_FAULT_MACRO = 2
 else ifeq ($(VARIANT),)
 BUILD_DIR ?= build
 DESIGN_FILE = design.json
@@ -22,6 +24,8 @@ HISTORY_MACRO = fakeram_256x128
 MACRO_MODEL = tb/models/fakeram_256x128.sv
 SIGNOFF_CONFIGS = signoff/dfr_1g25.toml signoff/dfr.toml
 DOC_SUFFIX =
+ACTIVITY_FAULT = tests/faults/macro_gate_always_open.patch
+ACTIVITY_FAULT_MACRO = 5
 else
 $(error VARIANT is empty or m8, not $(VARIANT))
 endif
@@ -339,17 +343,18 @@ $(ACTIVITY_DIR)/report.txt: tests/activity/gate_activity.sv tb/dfr_tb.sv tb/dfr_
 	mv $@.tmp $@
 	@cat $@
 
-# The same check on a copy whose macro 5 gate is left open, where it must fail
+# The same check on a copy with one macro gate left open, where it must fail
 gate-activity-bad: $(UNIT_SOURCES)
 	rm -rf $(ACTIVITY_DIR)/bad && mkdir -p $(ACTIVITY_DIR)/bad/source
 	cp $(UNIT_SOURCES) $(ACTIVITY_DIR)/bad/source/
-	patch -p2 --quiet -d $(ACTIVITY_DIR)/bad/source < tests/faults/macro_gate_always_open.patch
+	patch -p2 --quiet -d $(ACTIVITY_DIR)/bad/source < $(ACTIVITY_FAULT)
 	if $(MAKE) --no-print-directory gate-activity ACTIVITY_DIR=$(ACTIVITY_DIR)/bad \
 	  ACTIVITY_RTL="$(addprefix $(ACTIVITY_DIR)/bad/source/,$(notdir $(UNIT_SOURCES)))" > $(ACTIVITY_DIR)/bad/make.log 2>&1; then \
 	  echo "gate-activity passed a copy with a macro gate left open"; exit 1; \
 	fi
-	grep -q "^macro  5 open.*open without access *[1-9]" $(ACTIVITY_DIR)/bad/make.log || { tail -30 $(ACTIVITY_DIR)/bad/make.log; exit 1; }
-	@echo "gate-activity failed on the copy with macro 5's gate left open, as it should"
+	grep -q "^macro  $(ACTIVITY_FAULT_MACRO) open.*open without access *[1-9]" $(ACTIVITY_DIR)/bad/make.log \
+	  || { tail -30 $(ACTIVITY_DIR)/bad/make.log; exit 1; }
+	@echo "gate-activity failed on the copy with macro $(ACTIVITY_FAULT_MACRO)'s gate left open, as it should"
 
 # Faulty copies of the RTL, one counter fault each, on which the bench must fail
 COUNTER_MUTANTS := no_saturation snapshot_drops_increment aligner_no_saturation aligner_snapshot_drops_event

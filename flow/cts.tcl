@@ -100,8 +100,8 @@ foreach pattern $::env(CTS_FAST_GATE_PATTERNS) {
     incr resized
   }
 }
-if {$resized != 20} {
-  utl::error FLW 934 "expected 20 macro and counter clock gates, found $resized"
+if {$resized != $::env(HISTORY_MACROS) + 4} {
+  utl::error FLW 934 "expected [expr {$::env(HISTORY_MACROS) + 4}] macro and counter clock gates, found $resized"
 }
 detailed_placement
 
