@@ -47,7 +47,7 @@ $(BENCH_TCM_DIR)/tcm%/summary.txt: $(BENCH_TCM_INPUTS)
 # built for zero levels around a design with one
 bench-tcm-selftest:
 	python3 scripts/tcm_variant.py --levels 1 --out $(BENCH_TCM_DIR)/bad-field --break rtl/backward_report.sv \
-	  'bwd_tcm_bdi[4*l + s] <= res_tcm_bdi[4*l + s];' 'bwd_tcm_bdi[4*l + s] <= res_tcm_bei[4*l + s];'
+	  'bwd_tcm_bdi[4*l + s] <= res_tcm_bdi[4*l + s] | force_bdi;' 'bwd_tcm_bdi[4*l + s] <= res_tcm_bei[4*l + s] | force_bdi;'
 	if SIMULATOR=$(SIMULATOR) tools/bench_runs.sh $(BENCH_TCM_DIR)/bad-field 1; then \
 	  echo "bench-tcm passed a design with a miswired TCM BDI"; exit 1; fi
 	grep -l "^BENCH FAIL" $(BENCH_TCM_DIR)/bad-field/*.log
