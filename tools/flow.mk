@@ -46,12 +46,30 @@ ECO_TIMING = $(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco_timing.tcl)
 ECO_REPAIR = $(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco.tcl)
 ECO_REPORTS = $(LAYOUT_DIR)/reports/asap7/dfr/base
 
+# With ECO_FUNCTIONAL set (the derivative), a functional step at SS comes
+# first: slews within ECO_SLEW_MARGIN percent of their limit and setup ends
+# under ECO_SETUP_MARGIN ps are repaired on the extracted wires, and the
+# functional setup is timed again at the end.
+ECO_FUNCTIONAL ?=
+ECO_FUNCTION_SDC = ECO_SDC_FILE=$(abspath constraints/func.sdc)
+ECO_START = $(if $(ECO_FUNCTIONAL),5_4_eco_f,5_3_fillcell)
+ECO_START_SPEF = $(if $(ECO_FUNCTIONAL),5_4_eco_f.spef,5_4_eco_0.spef)
+ECO_REPORT_LINES = $(if $(ECO_FUNCTIONAL),7,5)
+
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.stamp $(LAYOUT_DIR)/route.done
 	rm -f $(LAYOUT_RESULTS)/5_4_eco* $(ECO_REPORTS)/5_4_eco*
 	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_0.spef $(ECO_TIMING) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_0_slow
 	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_0.spef $(ECO_TIMING) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_0_fast
 	test -s $(LAYOUT_RESULTS)/5_4_eco_0.spef
-	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_0.spef ECO_OUTPUT=5_4_eco_1 ECO_CLOCKS=1 \
+ifneq ($(ECO_FUNCTIONAL),)
+	ECO_DB=5_3_fillcell.odb ECO_SPEF=5_4_eco_0.spef ECO_OUTPUT=5_4_eco_f ECO_CLOCKS=0 ECO_SETUP=1 \
+	  $(ECO_REPAIR) $(ECO_FUNCTION_SDC) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_f
+	test -s $(LAYOUT_RESULTS)/5_4_eco_f.odb
+	ECO_DB=5_4_eco_f.odb ECO_SPEF=5_4_eco_f.spef $(ECO_TIMING) $(ECO_FUNCTION_SDC) CORNERS=slow \
+	  RUN_LOG_NAME_STEM=5_4_eco_f_slow
+	test -s $(LAYOUT_RESULTS)/5_4_eco_f.spef
+endif
+	ECO_DB=$(ECO_START).odb ECO_SPEF=$(ECO_START_SPEF) ECO_OUTPUT=5_4_eco_1 ECO_CLOCKS=1 \
 	  $(ECO_REPAIR) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_1
 	test -s $(LAYOUT_RESULTS)/5_4_eco_1.odb
 	ECO_DB=5_4_eco_1.odb ECO_SPEF=5_4_eco_1.spef $(ECO_TIMING) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_1_fast
@@ -61,8 +79,12 @@ $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.stamp $(LAYOUT_DIR)/route.done
 	test -s $(LAYOUT_RESULTS)/5_4_eco_2.odb
 	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_2.spef $(ECO_TIMING) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_2_slow
 	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_2.spef $(ECO_TIMING) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_2_fast
+ifneq ($(ECO_FUNCTIONAL),)
+	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_3.spef $(ECO_TIMING) $(ECO_FUNCTION_SDC) CORNERS=slow \
+	  RUN_LOG_NAME_STEM=5_4_eco_3_slow
+endif
 	cat $(ECO_REPORTS)/5_4_eco_*_slow.rpt $(ECO_REPORTS)/5_4_eco_*_fast.rpt
-	test $$(cat $(ECO_REPORTS)/5_4_eco_*_slow.rpt $(ECO_REPORTS)/5_4_eco_*_fast.rpt | wc -l) -eq 5
+	test $$(cat $(ECO_REPORTS)/5_4_eco_*_slow.rpt $(ECO_REPORTS)/5_4_eco_*_fast.rpt | wc -l) -eq $(ECO_REPORT_LINES)
 	cp $(LAYOUT_RESULTS)/5_4_eco_2.odb $(LAYOUT_RESULTS)/5_route.odb
 	touch $@
 
