@@ -1,4 +1,4 @@
-# ECO on the routed database: scan shift mode at one corner
+# ECO on the routed database: one mode at one corner
 
 # Each corner is repaired in a session of its own, as sign-off times them,
 # because the port delays' reference register is chosen for the corners that
@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Routed parasitics, extracted in a session of their own
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
-# Scan shift constraints
+# Scan shift constraints, or the functional ones for a setup step
 # The flow repairs the functional mode only. The SDC comes after the
 # parasitics, which set its port delays' reference register.
 set ::clock_tree_built 1
@@ -98,10 +98,25 @@ if {$::env(ECO_CLOCKS)} {
   }
 }
 
-# Hold repair of the ends that still miss
-# The margin is set just under zero, so that ends that meet hold are left as
-# they are.
-repair_timing -hold -hold_margin -0.001 -skip_size_down {*}$::env(ECO_REPAIR_ARGS) -verbose
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  # Functional setup and slew on the extracted wires
+  # Routed wires can leave a long port net a few ps short of its estimate,
+  # or a slew just past its limit. Only those nets and ends are repaired:
+  # slews within ECO_SLEW_MARGIN percent of the limit, and setup ends under
+  # ECO_SETUP_MARGIN ps, with no cell moved.
+  # The scan enable tree is constant under the mode's case analysis, so the
+  # timer gives it no slew and its repair skipped it, but sign-off holds its
+  # slews to the limit as well. Its slews are repaired with the case lifted.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -few_cells -verbose
+} else {
+  # Hold repair of the ends that still miss
+  # The margin is set just under zero, so that ends that meet hold are left as
+  # they are.
+  repair_timing -hold -hold_margin -0.001 -skip_size_down {*}$::env(ECO_REPAIR_ARGS) -verbose
+}
 
 # Only new and resized cells are legalized, so routed neighbours stay where
 # they are.

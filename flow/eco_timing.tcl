@@ -1,4 +1,4 @@
-# Extracted timing of a routed database in scan shift mode, one corner a session
+# Extracted timing of a routed database in one mode, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 set corner $::env(CORNERS)
 set misses [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 set report [open $::env(REPORTS_DIR)/[file rootname $::env(ECO_SPEF)]_$corner.rpt w]
-puts $report [format "shift %s %s setup_wns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f hold_misses %d" \
-  $::env(ECO_DB) $corner [worst_slack -max] [worst_slack -min] [total_negative_slack -min] $misses]
+puts $report [format "%s %s %s setup_wns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f hold_misses %d" \
+  [file rootname [file tail $::env(ECO_SDC_FILE)]] $::env(ECO_DB) $corner [worst_slack -max] [worst_slack -min] [total_negative_slack -min] $misses]
 close $report
 report_checks -path_delay min -group_path_count 3 -digits 1
