@@ -15,6 +15,7 @@ SIGNOFF_CONFIGS = signoff/dfr_m8_1g25.toml
 DOC_SUFFIX = _m8
 ACTIVITY_FAULT = tests/faults/paired_gate_always_open.patch
 ACTIVITY_FAULT_MACRO = 2
+ECO_FUNCTIONAL = 1
 else ifeq ($(VARIANT),)
 BUILD_DIR ?= build
 DESIGN_FILE = design.json
@@ -93,6 +94,12 @@ $(LAYOUT_DIR)/eco.stamp: $(LAYOUT_DIR)/route.stamp
 $(LAYOUT_DIR)/final.stamp: $(LAYOUT_DIR)/eco.stamp
 
 include tools/flow.mk
+
+# The derivative is made for the 1.25 GHz grade alone, so its views have one
+# SDC per mode, at 800 ps.
+ifeq ($(VARIANT),m8)
+VIEW_GRADES = 800:_1g25
+endif
 
 floorplan: $(LAYOUT_DIR)/floorplan.done
 place: $(LAYOUT_DIR)/place.done

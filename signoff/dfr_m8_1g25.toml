@@ -24,6 +24,12 @@ vars = { CLK_CORE_PERIOD = "800" }
 name = "fakeram7_256x256"
 model = ["tests/models/fakeram7_256x256.sv"]
 
+# Release 1.0's layout, the frozen check's start, holds the 256 x 128 macro,
+# so its views are loaded to read that layout. The derivative has none.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # power at the workload
 [power]
 mode = "func"
