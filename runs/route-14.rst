@@ -125,8 +125,12 @@ port buffers                       2.13         2.38
 other logic                        6.12         6.15
 frame aligner (all its cells)      9.64         9.64
 history (all its cells)            0.39         0.40
-sequential / clock / combinational 15.71 / 5.40 / 10.33  15.78 / 5.27 / 10.57
-internal / switching / leakage     19.56 / 12.05 / 2.15  19.40 / 12.36 / 1.08
+sequential                         15.71        15.78
+clock                              5.40         5.27
+combinational                      10.33        10.57
+internal                           19.56        19.40
+switching                          12.05        12.36
+leakage                            2.15         1.08
 =================================  ===========  ===========
 
 The macros' share falls by 1.09 mW: the same number of macro clock edges
