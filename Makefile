@@ -279,6 +279,24 @@ pictures: $(LAYOUT_DIR)/final.done
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS_DIR)/layout_picture.log 2>&1
 	$$PYTHON_EXE scripts/spare_picture.py --def $(FINAL_DEF) --out doc/spare_cells$(DOC_SUFFIX).png --width 420
 
+# Timing classes of the final layout at the grade's period: setup endpoints
+# within 100 ps by unit and path kind at SS, and the feedback classes at SS
+# and FF
+.PHONY: timing-classes
+timing-classes: $(LAYOUT_DIR)/final.done
+	mkdir -p $(CHECKS_DIR)/classes
+	LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SPEF=$(abspath $(FINAL_SPEF)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
+	  ENDPOINT_CORNER=SS ENDPOINT_SLACK_MAX=100 ENDPOINT_OUT=$(abspath $(CHECKS_DIR))/classes/endpoints.txt \
+	  openroad -no_splash -exit scripts/setup_endpoints.tcl > $(CHECKS_DIR)/classes/endpoints.log 2>&1
+	$(PYTHON) scripts/endpoint_classes.py $(CHECKS_DIR)/classes/endpoints.txt --slack-max 100 \
+	  > $(CHECKS_DIR)/classes/endpoint_classes.txt
+	for corner in SS FF; do \
+	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SPEF=$(abspath $(FINAL_SPEF)) LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
+	    FEEDBACK_CORNER=$$corner FEEDBACK_OUT=$(abspath $(CHECKS_DIR))/classes/feedback_$$corner.txt \
+	    openroad -no_splash -exit scripts/feedback_paths.tcl > $(CHECKS_DIR)/classes/feedback_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(CHECKS_DIR)/classes/endpoint_classes.txt $(CHECKS_DIR)/classes/feedback_SS.txt $(CHECKS_DIR)/classes/feedback_FF.txt
+
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path
 read-path: $(LAYOUT_DIR)/final.done

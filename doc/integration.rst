@@ -13,6 +13,14 @@ connect it. Ports, budgets and registers are in the interface document
 Releases
 ========
 
+Release 5.0 adds the eight-macro derivative beside release 4.0, for a chip
+whose memory set has the single-port 256-word, 256-bit macro
+(``fakeram7_256x256``) and not the 256 x 128 one. It drops into the same slot:
+function, registers, ``ID``, ports, outline, pins, pin order and port budgets
+are release 4.0's, and it is signed off at 1.25 GHz only. Its layout, masks,
+clock arrival and margins are its own (section The eight-macro derivative
+below). Release 4.0's product is unchanged in release 5.0.
+
 Release 4.0 is one layout for two chips: the next switch chip, which runs
 ``clk_core`` at 1.25 GHz, and the current one at 1.125 GHz (specification,
 section Speed grade). It is signed off at both periods on the same GDS, and
@@ -511,6 +519,93 @@ between strobes.
 The DM bits follow the same strobes. In return mode they echo what was
 received, and in originate mode they carry the block's own bit, which software
 toggles through ``DM_CONTROL``.
+
+The eight-macro derivative
+==========================
+
+The derivative is built with ``make m8-views``; its hand-off views land in
+``build/m8/layout/views`` with the same names as release 4.0's, and an SDC
+per mode at 800 ps (``dfr_top_func_1g25.sdc``, ``dfr_top_shift_1g25.sdc``).
+Everything in the sections above holds for it except the figures below, which
+come from its routed layout (run route-14, ``make m8-port-report``).
+
+.. list-table:: Mean clock arrival of the derivative (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Mean arrival
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, every register
+     - 287.7
+     - 219.4
+     - 182.5
+   * - ``clk_core``, the 2,237 port registers
+     - 285.3
+     - 218.0
+     - 181.8
+   * - ``clk_core`` port registers, earliest to latest
+     - 278.2 to 302.2
+     - 212.7 to 229.0
+     - 177.0 to 192.2
+   * - ``pclk``, the 87 APB port registers
+     - 226.8
+     - 170.7
+     - 139.6
+
+In shift mode ``scan_clk`` reaches the 3,177 registers that the timer sees at a
+mean of 473.6 ps (SS) and 280.8 ps (FF).
+
+.. list-table:: Worst port slack of the derivative at 800 ps (ps, functional mode)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``rx_`` inputs
+     - 105.8
+     - 74.7
+     - 248.3
+     - 22.1
+   * - ``thru_in`` inputs
+     - 117.7
+     - 77.0
+     - 247.5
+     - 25.9
+   * - ``pl_`` outputs
+     - 81.9
+     - 105.0
+     - 210.1
+     - 44.1
+   * - ``thru_out`` outputs
+     - 144.0
+     - 136.2
+     - 225.9
+     - 76.7
+   * - ``bwd_`` outputs
+     - 154.2
+     - 158.5
+     - 303.4
+     - 71.4
+
+The eight macros stand four in each bank, each 33.25 x 84 um, so the banks
+hold 22,344 um2 of macro where release 4.0 held 22,472 um2. The power grid
+and its pins are release 4.0's; the drop analysis takes 8 mW in each macro
+(64 mW in all) and gives 1.60% on ``VDD`` and 1.78% on ``VSS``. Power at the
+workload is 96.84 mW at 1.25 GHz (estimate on the macros). The chains have
+804 or 805 flops on ``clk_core`` (chains 5, 8, 11 and 14 have 805 and invert
+their data) and 95 on ``pclk`` (inverting); the chain order comes with the
+stitched netlist. The 950 spare cells are placed by the same plan, every kind
+within 19.2 um of every register.
+
+Software sees one difference: a history capture issued while the macro that
+holds the row is busy with the other row's read-modify-write waits up to two
+more ``clk_core`` cycles, so ``HIST_STATUS.busy`` can stay 1 that much longer.
+The word captured is the same (interface document, History readout).
 
 What the design does not do
 ===========================

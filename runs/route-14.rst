@@ -24,9 +24,11 @@ check needs the first ``--record`` run, which the clean build makes
 Paths at 800 ps
 ---------------
 
-The worst setup path is the aligner's MFAS select, as in release 4.0, 39.0 ps
-to spare (4.0: 73.0 ps). Synthesis gave the aligner 138 fewer cells than for
-4.0 and placement a different spread; the history's paths are far from it.
+The worst setup path is the aligner's MFAS select, with 39.0 ps to spare.
+In release 4.0 the worst was a TCM counter's increment (+73.0 ps) and the
+MFAS select had +83.3 ps in the own session. Synthesis gave the aligner 138
+fewer cells than for 4.0 and placement a different spread; the history's
+paths are far from it.
 
 ::
 

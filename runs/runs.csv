@@ -69,3 +69,7 @@ signoff-15,2026-12-22 7de89e2,signoff,73.0,0.0,6.3,,0,9288.5,65906,make signoff 
 release-4.0,2026-12-22 74c0414,signoff,73.0,0.0,6.3,,0,9288.5,65906,signoff --release under dfr_1g25 then dfr on the build of signoff-15: SIGNOFF PASS each (31 checks; 3 not applicable); nothing unrun; record 17 of 17 and 18 of 18; setup +73.0 and +161.9 ps; power 97.76 and 94.58 mW; mutants 29 of 30 with the locked bench
 views-08,2026-12-22 74c0414,views,,,,,,,,hand-off views of signoff-15's build: VIEWS PASS (LEF 2341 pins exact; Liberty within 4.4 ps SS 3.1 TT 2.5 FF; four SDCs clean); check-views-bad failed on each broken copy; own equivalence of the routed netlist EQUIVALENT
 drc-seeds-02,2026-12-22 74c0414,signoff,,,,,0,,,sign-off's drc on the GDS of signoff-15's build with --seed 1 2 3 and 4: PASS in all four with 0 judged markers; the same marker counts as drc-seeds-01 on route-13
+synth-03,2026-12-22 eba69d1,synth,-10.0,,,,,29312.3,51340,the eight-macro derivative (HISTORY_PAIRED) at 800 ps; slack by the synthesis estimate (a pl_data port); 4.0's netlist unchanged without the define; history +1944 cells
+place-04,2026-12-22 eba69d1,place,37.2,0.0,0.0,323,,8582.6,56764,the derivative's floorplan at placement (four macros a bank with pins west into channels of 5.994 um); overflow of the global route 323 GCells (4.0: 171) of which 2 over the banks; floorplan kept
+route-13,2026-12-22 a089383,route,-3.3,-3.3,4.2,,0,,,the derivative's first routed layout; sign-off slack and electrical only: setup -3.3 ps at scan_out[1] (functional) and slew 0.14 ps over on a scan enable net; fixed by a functional ECO step
+route-14,2026-12-22 c40d452,route,39.0,0.0,4.3,,0,9487.9,66969,the derivative with the functional ECO step; full sign-off on the working build: every check but frozen (release 1.0's macro views; fixed in 449cf60) and record; power 96.84 mW; own checks pass; EQUIVALENT; VIEWS PASS
