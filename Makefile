@@ -97,8 +97,10 @@ include tools/flow.mk
 
 # The derivative is made for the 1.25 GHz grade alone, so its views have one
 # SDC per mode, at 800 ps.
+BAD_VIEW_SDC = dfr_top_func.sdc
 ifeq ($(VARIANT),m8)
 VIEW_GRADES = 800:_1g25
+BAD_VIEW_SDC = dfr_top_func_1g25.sdc
 endif
 
 floorplan: $(LAYOUT_DIR)/floorplan.done
@@ -228,7 +230,8 @@ check-views: $(LAYOUT_DIR)/views.done
 # last check-views run.
 check-views-bad: $(LAYOUT_DIR)/views.done
 	test -s $(VIEW_CHECK_DIR)/timing_slow.txt
-	$(PYTHON) scripts/break_views.py --views $(LAYOUT_DIR)/views --out $(VIEW_CHECK_DIR)/bad
+	$(PYTHON) scripts/break_views.py --views $(LAYOUT_DIR)/views --out $(VIEW_CHECK_DIR)/bad \
+	  --sdc $(BAD_VIEW_SDC)
 	for fault in lef liberty sdc; do \
 	  if $(VIEW_CHECK) $(VIEW_SLOW) --views $(VIEW_CHECK_DIR)/bad/$$fault --only $$fault \
 	    --reuse-timing $(VIEW_CHECK_DIR) --work $(VIEW_CHECK_DIR)/bad/work_$$fault \

@@ -71,10 +71,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", default=DESIGN + "_func.sdc", help="the mode SDC to break")
     args = parser.parse_args()
     broken_copy(args.views, os.path.join(args.out, "lef"), DESIGN + ".lef", move_pin)
     broken_copy(args.views, os.path.join(args.out, "liberty"), DESIGN + "_slow.lib", change_arc)
-    broken_copy(args.views, os.path.join(args.out, "sdc"), DESIGN + "_func.sdc", misspell_port)
+    broken_copy(args.views, os.path.join(args.out, "sdc"), args.sdc, misspell_port)
 
 
 if __name__ == "__main__":
