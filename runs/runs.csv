@@ -73,3 +73,6 @@ synth-03,2026-12-22 eba69d1,synth,-10.0,,,,,29312.3,51340,the eight-macro deriva
 place-04,2026-12-22 eba69d1,place,37.2,0.0,0.0,323,,8582.6,56764,the derivative's floorplan at placement (four macros a bank with pins west into channels of 5.994 um); overflow of the global route 323 GCells (4.0: 171) of which 2 over the banks; floorplan kept
 route-13,2026-12-22 a089383,route,-3.3,-3.3,4.2,,0,,,the derivative's first routed layout; sign-off slack and electrical only: setup -3.3 ps at scan_out[1] (functional) and slew 0.14 ps over on a scan enable net; fixed by a functional ECO step
 route-14,2026-12-22 c40d452,route,39.0,0.0,4.3,,0,9487.9,66969,the derivative with the functional ECO step; full sign-off on the working build: every check but frozen (release 1.0's macro views; fixed in 449cf60) and record; power 96.84 mW; own checks pass; EQUIVALENT; VIEWS PASS
+drc-seeds-03,2026-12-22 460e6fe,signoff,,,,,0,,,sign-off's drc on route-14's GDS (working build; its content was equal by KLayout's layout compare to a clean clone's build of 449cf60) with --seed 1 2 3 and 4 each with its own --out: PASS in all four with 0 judged markers (72301 71458 71576 71218 stock-rule markers; default draw 72944); the reports name no windows so their union was not counted
+ci-10,2026-12-22 8c44dce,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 17 minutes with the derivative's design bench gate activity four-state check flow through placement and early check
+signoff-16,2026-12-22 4238dc6,signoff,39.0,0.0,4.3,,0,9487.9,66969,make signoff SIGNOFF_ARGS=--record on a fresh clone with an empty build folder and HOME (new machine; 105 minutes): SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each); the derivative's recorded figures equal route-14's and release 4.0's rows are unchanged; figures here are the derivative's

@@ -30,3 +30,18 @@ dfr_1g25,setup_slack_ns,0.07299
 dfr_1g25,synth_cells,49459
 dfr_1g25,timed_endpoints,53691
 dfr_1g25,wire_length_um,815931
+dfr_m8_1g25,bench_cycles,12959
+dfr_m8_1g25,bench_words_per_cycle,1
+dfr_m8_1g25,cell_area_um2,9487.93
+dfr_m8_1g25,core_area_um2,14495.3
+dfr_m8_1g25,die_area_um2,43376.3
+dfr_m8_1g25,excepted_endpoints,184
+dfr_m8_1g25,exceptions,14
+dfr_m8_1g25,hold_slack_ns,0.004316
+dfr_m8_1g25,max_delays_ns,0.8
+dfr_m8_1g25,period_ns,0.8
+dfr_m8_1g25,power_mw,96.8414
+dfr_m8_1g25,setup_slack_ns,0.039045
+dfr_m8_1g25,synth_cells,51332
+dfr_m8_1g25,timed_endpoints,53547
+dfr_m8_1g25,wire_length_um,891978

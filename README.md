@@ -8,11 +8,39 @@ section, path and two TCM levels in each, returns BEI, BDI and delay
 measurement bits to the egress framer, and keeps one multiframe of overhead in
 sixteen SRAM macros so that software can see which bytes changed. The
 neighbor's 528-bit through-bus crosses the block in two flop stages. The block
-is built flat in ASAP7 for 1.25 GHz and 1.125 GHz at SS (0.63 V, 100 C).
+is built flat in ASAP7 for 1.25 GHz and 1.125 GHz at SS (0.63 V, 100 C). A
+derivative of the same block, from the same RTL, keeps the overhead in eight
+256-word, 256-bit macros for a chip whose memory set has only those
+(`doc/layout_routed_m8.png`).
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: release 4.0, the 1.25 GHz speed grade.** Release 4.0 is one
+**Status: release 5.0, the eight-macro derivative beside release 4.0.**
+Release 5.0 adds a derivative for a chip whose memory set has the
+single-port 256-word, 256-bit macro (`fakeram7_256x256`) in place of the
+256 x 128 one: the overhead history in eight macros, each holding two rows of
+one slice, at 1.25 GHz, as a drop-in for release 4.0 with the same function,
+registers, `ID`, ports, outline, pins and pin order (specification, section
+Eight-macro derivative). The define `HISTORY_PAIRED`, set in the derivative's
+design file `design_m8.json`, selects the paired organization in the RTL;
+without it the RTL reads as release 4.0's, whose synthesized netlist and final
+DEF are byte for byte unchanged. `make m8-TARGET` builds the derivative in
+`build/m8/`, and `signoff/dfr_m8_1g25.toml` judges it against its own locked
+limits (release 4.0's at 1.25 GHz with 8 mW in each macro for the drop
+analysis). Each macro's pins face a pin channel of their own (5.99 um), the
+other row's half is written back from the read that precedes every write,
+and a functional ECO step repairs the last setup end and the scan enable
+tree's slews on the routed database. On the working build (route-14) the
+derivative meets every target: setup +39.0 ps at 800 ps, hold +4.3 ps, power
+96.84 mW at the workload (goal at most 104 mW; release 4.0: 97.76 mW). From a
+fresh clone of 4238dc6 with an empty build folder and HOME, `make signoff
+SIGNOFF_ARGS=--record` rebuilt both layouts from the RTL in 105 minutes and
+gave SIGNOFF PASS under all three configurations (run signoff-16): the
+derivative's fifteen recorded figures equal route-14's, and release 4.0's
+rows in `runs/signoff.csv` are unchanged. The release runs with `--release`
+follow on the commit that holds those rows (`runs/release-5.0.rst`).
+
+Release 4.0 (commit 74c0414) is one
 layout that closes at 1.25 GHz (800 ps) for the next switch chip and at
 1.125 GHz (888.9 ps) for the current one, at SS, at revision 3's function
 (`ID` 0x0DF4_0203, unchanged) on exactly release 1.0's outline, pins and pin
@@ -54,30 +82,30 @@ the lock holds a second limits file; those runs were not repeated here.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0, 1.25 GHz | Release 4.0, 1.125 GHz |
-|---|---|---|---|---|---|---|---|---|
-| Power at the workload | at most 100 mW (3.0) | 150.7 mW | 150.7 mW | 150.7 mW | 150.73 mW | 95.02 mW | 97.76 mW (goal at most 104) | 94.58 mW |
-| Power outside the macros | 10% below 2.1 (3.0) | | | | 36.24 mW | 28.74 mW (20.7% lower) | 31.45 mW | 28.30 mW (21.9% lower) |
-| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Latency `rx_` to `pl_` | 6 cycles at most | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word |
-| Cells (synthesis) | about 50,000 planned, 75,000 at most | 47,929 | 47,903 and 57 by the ECO | 47,903 | 47,903, and 51 spares used | 49,416 | 49,459 | 49,459 |
-| Outline, pins, pin order | release 1.0's | 161.298 x 268.920 um | unchanged | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
-| Setup at SS, functional and shift | no violation | +81.9 ps, +788.2 ps | +58.3 ps, +788.2 ps | +87.7 ps, +788.1 ps | +44.1 ps, +788.1 ps | +83.1 ps, +814.5 ps | +73.0 ps, +727.0 ps | +161.9 ps, +815.9 ps |
-| Hold at SS, TT and FF, both modes | no violation | +2.5 ps (shift, FF) | +2.8 ps (shift, FF) | +9.1 ps (shift, FF) | +9.1 ps (shift, FF) | +5.1 ps (shift, FF) | +6.3 ps (shift, FF) | +6.3 ps (shift, FF) |
-| Hold, functional at FF | no violation | +11.4 ps | +11.3 ps | +11.7 ps | +11.7 ps | +9.0 ps | +11.7 ps | +11.7 ps |
-| Insertion delay at SS, every sink | 350 ps | 333.0 ps | 333.1 ps | 327.7 ps | 327.8 ps | 332.2 ps | 333.2 ps | 333.2 ps |
-| Skew, unscheduled tree with port and through-bus registers | 80 ps | 42.0 ps | 42.0 ps | 36.1 ps | 36.2 ps | 34.9 ps | 29.8 ps | 29.8 ps |
-| Port registers from the mean arrival | 30 ps | 23.1 ps | 23.1 ps | 22.7 ps | 22.8 ps | 13.7 ps | 11.9 ps | 11.9 ps |
-| Scheduled offsets (3.0: 7 groups; 4.0: 6 groups) | within ±120 ps | −66.6 to +30.0 ps | −66.6 to +30.0 ps | −83.4 to +27.4 ps | −83.5 to +27.4 ps | −78.5 to +17.0 ps | −76.7 to −42.8 ps | −76.7 to −42.8 ps |
-| Hold buffers, share of standard-cell area | under 10% | 8.30% | 8.29% | 8.19% | 8.19% | 8.62% | 7.63% | 7.63% |
-| SLVT share of cells | 25% | 4.13% | 4.14% | 3.26% | 3.26% | 4.81% | 6.48% | 6.48% |
-| Static IR drop per rail, 4 mW per macro | 3% | 1.76% VDD, 1.68% VSS | 1.76%, 1.68% | 1.57% VDD, 1.67% VSS | 1.57%, 1.67% | 1.48% VDD, 1.58% VSS | 1.58% VDD, 1.67% VSS | 1.43% VDD, 1.50% VSS |
-| Router violations, LVS | none | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules |
-| Coverage, lines and branches | 90% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.5% | 99.5%, 97.5% |
-| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 |
-| Spare cells, distance of each kind from every register | 30 um planned | none | none | 950, 19.3 um at most | 899 left, 28.5 um at most | 950, 19.2 um at most | 950, 20.2 um at most | 950, 20.2 um at most |
-| Spares for a fix of revision 2's size | 60 um planned | | | 52.6 um | 68.9 um | 54.9 um | 54.4 um | 54.4 um |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0, 1.25 GHz | Release 4.0, 1.125 GHz | Release 5.0 derivative, 1.25 GHz |
+|---|---|---|---|---|---|---|---|---|---|
+| Power at the workload | at most 100 mW (3.0) | 150.7 mW | 150.7 mW | 150.7 mW | 150.73 mW | 95.02 mW | 97.76 mW (goal at most 104) | 94.58 mW | 96.84 mW (goal at most 104) |
+| Power outside the macros | 10% below 2.1 (3.0) | | | | 36.24 mW | 28.74 mW (20.7% lower) | 31.45 mW | 28.30 mW (21.9% lower) | 31.63 mW |
+| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Latency `rx_` to `pl_` | 6 cycles at most | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word |
+| Cells (synthesis) | about 50,000 planned, 75,000 at most | 47,929 | 47,903 and 57 by the ECO | 47,903 | 47,903, and 51 spares used | 49,416 | 49,459 | 49,459 | 51,332 |
+| Outline, pins, pin order | release 1.0's | 161.298 x 268.920 um | unchanged | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
+| Setup at SS, functional and shift | no violation | +81.9 ps, +788.2 ps | +58.3 ps, +788.2 ps | +87.7 ps, +788.1 ps | +44.1 ps, +788.1 ps | +83.1 ps, +814.5 ps | +73.0 ps, +727.0 ps | +161.9 ps, +815.9 ps | +39.0 ps, +725.8 ps |
+| Hold at SS, TT and FF, both modes | no violation | +2.5 ps (shift, FF) | +2.8 ps (shift, FF) | +9.1 ps (shift, FF) | +9.1 ps (shift, FF) | +5.1 ps (shift, FF) | +6.3 ps (shift, FF) | +6.3 ps (shift, FF) | +4.3 ps (shift, FF) |
+| Hold, functional at FF | no violation | +11.4 ps | +11.3 ps | +11.7 ps | +11.7 ps | +9.0 ps | +11.7 ps | +11.7 ps | +12.3 ps |
+| Insertion delay at SS, every sink | 350 ps | 333.0 ps | 333.1 ps | 327.7 ps | 327.8 ps | 332.2 ps | 333.2 ps | 333.2 ps | 327.3 ps |
+| Skew, unscheduled tree with port and through-bus registers | 80 ps | 42.0 ps | 42.0 ps | 36.1 ps | 36.2 ps | 34.9 ps | 29.8 ps | 29.8 ps | 30.7 ps |
+| Port registers from the mean arrival | 30 ps | 23.1 ps | 23.1 ps | 22.7 ps | 22.8 ps | 13.7 ps | 11.9 ps | 11.9 ps | 14.3 ps |
+| Scheduled offsets (3.0: 7 groups; 4.0: 6 groups) | within ±120 ps | −66.6 to +30.0 ps | −66.6 to +30.0 ps | −83.4 to +27.4 ps | −83.5 to +27.4 ps | −78.5 to +17.0 ps | −76.7 to −42.8 ps | −76.7 to −42.8 ps | −76.3 to −45.4 ps (6 groups) |
+| Hold buffers, share of standard-cell area | under 10% | 8.30% | 8.29% | 8.19% | 8.19% | 8.62% | 7.63% | 7.63% | 7.20% |
+| SLVT share of cells | 25% | 4.13% | 4.14% | 3.26% | 3.26% | 4.81% | 6.48% | 6.48% | 2.75% |
+| Static IR drop per rail, 4 mW per macro | 3% | 1.76% VDD, 1.68% VSS | 1.76%, 1.68% | 1.57% VDD, 1.67% VSS | 1.57%, 1.67% | 1.48% VDD, 1.58% VSS | 1.58% VDD, 1.67% VSS | 1.43% VDD, 1.50% VSS | 1.60% VDD, 1.78% VSS (8 mW per macro) |
+| Router violations, LVS | none | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
+| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules (five draws) |
+| Coverage, lines and branches | 90% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.5% | 99.5%, 97.5% | 99.5%, 97.9% |
+| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 30 of 30, 20 of 20 |
+| Spare cells, distance of each kind from every register | 30 um planned | none | none | 950, 19.3 um at most | 899 left, 28.5 um at most | 950, 19.2 um at most | 950, 20.2 um at most | 950, 20.2 um at most | 950, 19.2 um at most |
+| Spares for a fix of revision 2's size | 60 um planned | | | 52.6 um | 68.9 um | 54.9 um | 54.4 um | 54.4 um | 55.8 um |
 
 Runs: release 1.0 from route-06 and signoff-06 (commit 2dd2fbc), release 1.1
 from eco-01 and signoff-07 (commit 62ed15a), release 2.0 from route-09 and
@@ -87,7 +115,10 @@ route-10 and signoff-11 (commit 7590901), repeated by signoff-12 and
 release-3.0 on commit be0df19, and release 4.0 from route-12 (commit
 cc43662) with signoff-13 and power-02 at 1.25 GHz and signoff-14 at
 1.125 GHz on the working build, repeated with equal figures by signoff-15
-from a fresh clone of 7de89e2 and by release-4.0 on commit 74c0414. Setup, hold, power, IR, DRC, LVS, coverage
+from a fresh clone of 7de89e2 and by release-4.0 on commit 74c0414. The
+derivative's column is route-14 on the working build (commit 460e6fe, layout
+of c40d452 with sign-off's configuration of 449cf60), repeated with equal
+recorded figures by signoff-16 from a fresh clone of 4238dc6. Setup, hold, power, IR, DRC, LVS, coverage
 and mutants are sign-off's figures, the clock, share and spare figures the
 own checks on the same layout. Release 4.0's scheduled offsets are the macro
 slices (66.5 to 76.7 ps early), the rotator's offset copies (47.7 ps early)
@@ -107,18 +138,18 @@ Everything on the macros is an estimate, because their views are typical
 only, and sign-off adds the requirements' 4 mW to each of the sixteen macros
 for the IR analysis, 64 mW in all.
 
-| mW at the workload | 2.1, 1.125 GHz (power-01) | 3.0, 1.125 GHz (signoff-11) | 4.0, 1.125 GHz (signoff-14) | 4.0, 1.25 GHz (power-02) |
-|---|---|---|---|---|
-| Total | 150.73 | 95.02 | 94.58 | 97.76 |
-| Macros, of which 64.00 added by sign-off | 114.49 | 66.28 | 66.28 | 66.31 |
-| Outside the macros | 36.24 | 28.74 | 28.30 | 31.45 |
-| Sequential | 20.12 | 14.75 | 14.14 | 15.71 |
-| Clock | 6.97 | 4.74 | 4.86 | 5.40 |
-| Combinational | 9.16 | 9.26 | 9.30 | 10.33 |
-| Internal, switching, leakage | 72.08, 12.55, 2.11 | 17.94, 10.93, 2.15 | 17.59, 10.84, 2.15 | 19.56, 12.05, 2.15 |
-| Hold buffers | 2.11 | 1.90 | 1.88 | 2.09 |
-| Port buffers | 2.63 | 2.61 | 1.91 | 2.13 |
-| Frame aligner, all cells | | 8.93 | 8.68 | 9.64 |
+| mW at the workload | 2.1, 1.125 GHz (power-01) | 3.0, 1.125 GHz (signoff-11) | 4.0, 1.125 GHz (signoff-14) | 4.0, 1.25 GHz (power-02) | 5.0 derivative, 1.25 GHz (route-14) |
+|---|---|---|---|---|---|
+| Total | 150.73 | 95.02 | 94.58 | 97.76 | 96.84 |
+| Macros, of which 64.00 added by sign-off | 114.49 | 66.28 | 66.28 | 66.31 | 65.22 |
+| Outside the macros | 36.24 | 28.74 | 28.30 | 31.45 | 31.63 |
+| Sequential | 20.12 | 14.75 | 14.14 | 15.71 | 15.78 |
+| Clock | 6.97 | 4.74 | 4.86 | 5.40 | 5.27 |
+| Combinational | 9.16 | 9.26 | 9.30 | 10.33 | 10.57 |
+| Internal, switching, leakage | 72.08, 12.55, 2.11 | 17.94, 10.93, 2.15 | 17.59, 10.84, 2.15 | 19.56, 12.05, 2.15 | 19.40, 12.36, 1.08 |
+| Hold buffers | 2.11 | 1.90 | 1.88 | 2.09 | 2.05 |
+| Port buffers | 2.63 | 2.61 | 1.91 | 2.13 | 2.38 |
+| Frame aligner, all cells | | 8.93 | 8.68 | 9.64 | 9.64 |
 
 At 1.125 GHz the grade costs the current chip nothing in power: 0.44 mW less
 than release 3.0, with more logic and SLVT (+0.76 mW) and smaller port
@@ -127,6 +158,12 @@ clock, 31.45 mW against 28.30 mW (1.111 times), and the total stays 6.2 mW
 under its goal. The gates of release 3.0 are unchanged: each macro gate opens
 only in its access cycles and the counter gates in 0.51% of the cycles
 (`make gate-activity`). The breakdowns by unit are in `runs/route-12.rst`.
+In the derivative sign-off adds 8 mW to each of the eight macros, 64 mW as
+before. Its macros draw 1.09 mW less than release 4.0's: as many macro clock
+edges (each gate opens twice as often, for two rows, and there are half as
+many) and half the macro leakage. Outside the macros it draws 0.18 mW more,
+in port buffers and the history's write-data multiplexers
+(`runs/route-14.rst`, by unit).
 
 Hold buffers are the repair's `hold*` buffers and the ECO stage's
 `scan_clock_delay*` buffers, counted by instance in the final DEF against the
@@ -135,7 +172,9 @@ area of every standard cell except fill, decap and taps, spares included
 and FF, netlist, SPEF, and an SDC per mode for each grade) passed their check
 against the routed layout (run views-07), and `doc/integration.rst` gives the
 chip team the clock arrival, port budgets and margins, pins, spare cells,
-supply, scan and reset sequences of release 4.0.
+supply, scan and reset sequences of release 4.0 and of the derivative. The
+derivative's views have an SDC per mode at 800 ps and passed the same check
+(`make m8-check-views`).
 
 ## What is closed and what is open
 
@@ -155,11 +194,30 @@ spare-cell check, gate activity), the project's own equivalence run on the
 routed netlist (EQUIVALENT), sign-off's DRC check on the layout with four
 more seeds, and sign-off of the layout at both grades, in release mode at
 commit 74c0414 on a layout rebuilt from a fresh clone (`runs/release-4.0.rst`).
+For release 5.0: the derivative's plan and its review (D1 to D6), the paired
+history under `HISTORY_PAIRED` with release 4.0's source unchanged without
+it, the extra bench of the paired history (`tests/benches/history_pair_tb.sv`),
+five deliberate faults of the paired branch (the locked testbench catches the
+write that loses the other half), the derivative's floorplan judged at
+placement and global route (`runs/place-04.rst`), its layout with the
+functional ECO step, its own checks, equivalence (EQUIVALENT), views with
+their check, timing-class tables, sign-off's DRC with four more seeds, and
+sign-off of the derivative's layout rebuilt from a fresh clone (signoff-16).
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
 DRC run samples 92 of the die's 459 windows (five draws were run on release
-4.0). Capture in scan test is not a timed mode, and no ATPG was run, so no
+4.0 and five on the derivative). The sign-off reports do not name the
+windows they drew. Each run keeps its windows' clips, but a clip holds every
+cell and wire that reaches into the window, whole, and the windows over the
+macros hold almost nothing of their own, so their places could not be read
+back and the union of the five draws was not counted. In the derivative a
+history readout issued while the macro is busy with the other row's
+read-modify-write waits two more cycles than in release 4.0 (same word,
+review finding D5). The gate activity check takes the macro enable itself as
+the access, so a fault that widens that enable would pass it, and the
+workload makes no readout (finding of the derivative's RTL work, not
+answered by a test). Capture in scan test is not a timed mode, and no ATPG was run, so no
 pattern set exists for release 4.0's chains. One mutant of sign-off's draw
 survives the locked testbench (29 of 30 caught, above the 85% bar), as in
 release 3.0: bit 0 of the row constant that selects macro (slice 0, row 3)
@@ -186,7 +244,10 @@ tests, the four-state reset check, the testbench at `TCM_LEVELS` 0 and 1
 (`make bench-tcm`), the counter testbench, sign-off's function checks, the
 flow through placement with its floorplan and scan check, equivalence of the
 placed netlist with the RTL, and the early sign-off check of the constraints
-at both grades.
+at both grades. For the derivative it runs sign-off's lock, design and bench
+checks, the four-state check, the gate activity check, synthesis and the flow
+through placement with the floorplan check, and the early check of its
+constraints.
 
 Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`,
 `place`, `cts` (with the spare-cell stage), `route`, `eco`, `final`, `views`
@@ -199,10 +260,13 @@ activity in the workload, and the same check failing on a copy with a macro
 gate left open), `tables` (the offset table and pin positions under `doc/`,
 and `port-report`, the port timing by mode and corner), `read-path`,
 `pictures`, `release-1.0-layout` (release 1.0's layout from its commit, for
-the frozen check), and `make signoff`, which rebuilds every stage from a clean
-checkout, runs the own checks and the full sign-off of the one layout under
-`signoff/dfr_1g25.toml` and then `signoff/dfr.toml`
-(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Synthesis and layout
+the frozen check), `timing-classes` (setup endpoints by unit and the feedback
+classes of the final layout), and `make signoff`, which rebuilds every stage of
+both layouts from a clean checkout, runs the own checks on each and the full
+sign-off of release 4.0's layout under `signoff/dfr_1g25.toml` and
+`signoff/dfr.toml` and of the derivative's under `signoff/dfr_m8_1g25.toml`
+(`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Every target also runs
+on the derivative as `make m8-TARGET`, in `build/m8/`. Synthesis and layout
 close at `CLK_CORE_PERIOD` = 800 ps, the Makefile's default; a run with
 another period is a different layout. The own timing scripts read the
 functional SDC and need `CLK_CORE_PERIOD` set in their environment. A `NUM_CORES` on make's command line changes the
@@ -224,11 +288,12 @@ tools, their versions and the step each one runs are listed in
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, four-state check, macro and clock-gate models, unit benches |
+| `tests/` | Python tests of the scripts, test cases, extra benches, deliberate faults, the derivative's macro model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the functional and shift modes, `clk_core`'s period from `CLK_CORE_PERIOD` |
 | `flow/` | layout settings and hook scripts by stage |
 | `scripts/` | floorplan, clock, cell-share, spare-cell, scan-shift and view checks, pictures |
-| `signoff/` | sign-off configurations of the two grades, their shared settings and the specification's limits |
+| `signoff/` | sign-off configurations of release 4.0 at two grades and of the derivative, their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review, offset table, pin positions, pictures |
 | `runs/` | run table and records |
 | `tools/` | tool-specific make includes and scripts |
