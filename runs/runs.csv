@@ -76,3 +76,5 @@ route-14,2026-12-22 c40d452,route,39.0,0.0,4.3,,0,9487.9,66969,the derivative wi
 drc-seeds-03,2026-12-22 460e6fe,signoff,,,,,0,,,sign-off's drc on route-14's GDS (working build; its content was equal by KLayout's layout compare to a clean clone's build of 449cf60) with --seed 1 2 3 and 4 each with its own --out: PASS in all four with 0 judged markers (72301 71458 71576 71218 stock-rule markers; default draw 72944); the reports name no windows so their union was not counted
 ci-10,2026-12-22 8c44dce,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 17 minutes with the derivative's design bench gate activity four-state check flow through placement and early check
 signoff-16,2026-12-22 4238dc6,signoff,39.0,0.0,4.3,,0,9487.9,66969,make signoff SIGNOFF_ARGS=--record on a fresh clone with an empty build folder and HOME (new machine; 105 minutes): SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each); the derivative's recorded figures equal route-14's and release 4.0's rows are unchanged; figures here are the derivative's
+release-5.0,2026-12-22 df64882,signoff,39.0,0.0,4.3,,0,9487.9,66969,signoff run --release on signoff-16's build at df64882 for dfr_m8_1g25 then dfr_1g25 then dfr (each its own --out; 23 22 and 22 minutes): SIGNOFF PASS in each with 31 checks; not_run empty; record 17/17 17/17 18/18; goals 3/3 3/3 4/4; faults 12/12 11/11 11/11; figures here are the derivative's
+timing-classes-02,2026-12-22 df64882,signoff,30.3,0.0,,,,,,make m8-timing-classes on signoff-16's build: 705 setup endpoints at or below 100 ps in 9 classes and none failing (own session; worst 30.3 ps at the aligner MFAS select where sign-off reads 39.0); feedback classes at SS and FF with 37.9 ps or more of setup and 61.2 ps or more of hold

@@ -37,8 +37,12 @@ fresh clone of 4238dc6 with an empty build folder and HOME, `make signoff
 SIGNOFF_ARGS=--record` rebuilt both layouts from the RTL in 105 minutes and
 gave SIGNOFF PASS under all three configurations (run signoff-16): the
 derivative's fifteen recorded figures equal route-14's, and release 4.0's
-rows in `runs/signoff.csv` are unchanged. The release runs with `--release`
-follow on the commit that holds those rows (`runs/release-5.0.rst`).
+rows in `runs/signoff.csv` are unchanged. Release 5.0 is commit df64882,
+which holds those rows: on that build, `signoff run ... --release` at
+df64882 gave SIGNOFF PASS under each of `signoff/dfr_m8_1g25.toml`,
+`signoff/dfr_1g25.toml` and `signoff/dfr.toml`, 31 checks each, nothing
+left unrun and every recorded figure matched (run release-5.0,
+`runs/release-5.0.rst`).
 
 Release 4.0 (commit 74c0414) is one
 layout that closes at 1.25 GHz (800 ps) for the next switch chip and at
@@ -74,8 +78,9 @@ spare cells. Releases rebuild from their commits, since tags may not travel
 with the repository: `git checkout c8b9c61 && make signoff` gives release
 1.0 (route-06), `f0a87ea` gives 1.0 and then 1.1 (eco-01), `23ba4a7` gives
 2.0 (route-09), `05f0acf` gives 2.0 and then 2.1 (eco-02), `be0df19` gives
-3.0 (route-10), `74c0414` gives 4.0 (route-12), and `make signoff` on this tree
-gives 4.0 and signs it off at both grades. The ECO releases also need
+3.0 (route-10), `74c0414` gives 4.0 (route-12), `df64882` gives 4.0 and the
+derivative (signoff-16), and `make signoff` on this tree gives 4.0, signs it
+off at both grades, and builds and signs off the derivative. The ECO releases also need
 `patch`. An earlier release's sign-off at its own commit now fails the lock
 check, because the locked testbench is revision 3's and, since release 4.0,
 the lock holds a second limits file; those runs were not repeated here.
@@ -118,7 +123,8 @@ cc43662) with signoff-13 and power-02 at 1.25 GHz and signoff-14 at
 from a fresh clone of 7de89e2 and by release-4.0 on commit 74c0414. The
 derivative's column is route-14 on the working build (commit 460e6fe, layout
 of c40d452 with sign-off's configuration of 449cf60), repeated with equal
-recorded figures by signoff-16 from a fresh clone of 4238dc6. Setup, hold, power, IR, DRC, LVS, coverage
+recorded figures by signoff-16 from a fresh clone of 4238dc6 and by
+release-5.0 on commit df64882. Setup, hold, power, IR, DRC, LVS, coverage
 and mutants are sign-off's figures, the clock, share and spare figures the
 own checks on the same layout. Release 4.0's scheduled offsets are the macro
 slices (66.5 to 76.7 ps early), the rotator's offset copies (47.7 ps early)
@@ -202,7 +208,9 @@ write that loses the other half), the derivative's floorplan judged at
 placement and global route (`runs/place-04.rst`), its layout with the
 functional ECO step, its own checks, equivalence (EQUIVALENT), views with
 their check, timing-class tables, sign-off's DRC with four more seeds, and
-sign-off of the derivative's layout rebuilt from a fresh clone (signoff-16).
+sign-off of both layouts rebuilt from a fresh clone (signoff-16), in
+release mode at commit df64882 under all three configurations
+(`runs/release-5.0.rst`), and the timing-class tables on that build.
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
