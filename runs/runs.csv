@@ -78,3 +78,7 @@ ci-10,2026-12-22 8c44dce,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 
 signoff-16,2026-12-22 4238dc6,signoff,39.0,0.0,4.3,,0,9487.9,66969,make signoff SIGNOFF_ARGS=--record on a fresh clone with an empty build folder and HOME (new machine; 105 minutes): SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each); the derivative's recorded figures equal route-14's and release 4.0's rows are unchanged; figures here are the derivative's
 release-5.0,2026-12-22 df64882,signoff,39.0,0.0,4.3,,0,9487.9,66969,signoff run --release on signoff-16's build at df64882 for dfr_m8_1g25 then dfr_1g25 then dfr (each its own --out; 23 22 and 22 minutes): SIGNOFF PASS in each with 31 checks; not_run empty; record 17/17 17/17 18/18; goals 3/3 3/3 4/4; faults 12/12 11/11 11/11; figures here are the derivative's
 timing-classes-02,2026-12-22 df64882,signoff,30.3,0.0,,,,,,make m8-timing-classes on signoff-16's build: 705 setup endpoints at or below 100 ps in 9 classes and none failing (own session; worst 30.3 ps at the aligner MFAS select where sign-off reads 39.0); feedback classes at SS and FF with 37.9 ps or more of setup and 61.2 ps or more of hold
+views-09,2026-12-22 df64882,signoff,,,,,,,,the derivative's view check by its own command line on signoff-16's views: VIEWS PASS (GDS and netlist equal the final layout's; LEF 2341 pins exact; Liberty arcs within 5.0 ps at SS TT and FF; func_1g25 and shift_1g25 SDCs clean)
+ci-11,2026-12-22 4238dc6,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME on the new machine: passed in 19 minutes
+ci-12,2026-12-22 e9f07e2,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 17 minutes
+layout-4.0-compare,2026-12-22 74c0414,route,,,,,,,,make final in a fresh clone of release 4.0's commit 74c0414: its final DEF is byte-equal (SHA-256) to the default build of signoff-16
