@@ -97,6 +97,11 @@ Runs and verdicts
 * Gate activity in the clean clone (``make m8-gate-activity``): GATE
   ACTIVITY PASS, each of the eight macro gates open only in its access
   cycles.
+* layout-4.0-compare: ``make final`` in a fresh clone of release 4.0's
+  commit 74c0414 gave a final DEF byte-equal (SHA-256) to the default build
+  of signoff-16, so release 4.0's layout is unchanged.
+* CI (``.ci/run``, empty HOME) passed on fresh clones of 4238dc6 (19
+  minutes) and e9f07e2 (17 minutes).
 * timing-classes-02: ``make m8-timing-classes`` on signoff-16's build
   (below).
 
@@ -194,9 +199,9 @@ Not run or open
   floorplan and placement databases in that build folder; the final DEF,
   GDS, netlist, SPEF and views that signoff-16 and release-5.0 judged were
   left untouched (their file times are those of signoff-16). The view check
-  was then run on those views by its own command line (run views-09 in the
-  run table, where its verdict stands); route-14's views had passed the same
-  check (VIEWS PASS).
+  was then run on those views by its own command line (views-09):
+  VIEWS PASS (LEF 2,341 pins exact, Liberty arcs within 5.0 ps at SS, TT and
+  FF, both SDCs clean).
 * The DRC seeds ran on route-14's GDS, not on signoff-16's; the reports name
   no windows, so the union of the five draws was not counted.
 * Macro timing and power are estimates (typical-only view); LVS takes the
