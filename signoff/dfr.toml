@@ -13,6 +13,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "888.889" }
 
+# scan capture: scan_clk on both trees with scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_CORE_PERIOD = "888.889" }
+
 # power at the workload, run at this grade's period
 [power]
 mode = "func"

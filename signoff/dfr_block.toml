@@ -35,10 +35,10 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.355]
 
-# every port in shift mode is timed on scan_clk at the scan budget
+# every port in shift and capture mode is timed on scan_clk at the scan budget
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 

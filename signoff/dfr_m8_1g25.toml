@@ -19,6 +19,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "800" }
 
+# scan capture: scan_clk on both trees with scan_en low
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_CORE_PERIOD = "800" }
+
 # history macros: our model replaces the kit's OR-ing write
 [[macro]]
 name = "fakeram7_256x256"
@@ -42,7 +48,8 @@ max = 104
 
 # Deliberate faults of the paired history: a late or missing macro enable and
 # a write that drops the other row's half are caught by the bench; a gate left
-# open changes no function and is caught by the gate activity check
+# open, or a macro enabled in more cycles than its accesses, changes no
+# function and is caught by the gate activity check
 [[fault]]
 patch = "tests/faults/paired_gate_late.patch"
 fails = "bench"
@@ -62,6 +69,12 @@ fails = "bench"
 [[fault]]
 name = "paired_gate_always_open"
 patch = "tests/faults/paired_gate_always_open.patch"
+command = "make m8-gate-activity"
+says = "GATE ACTIVITY FAIL"
+
+[[fault]]
+name = "paired_gate_widened"
+patch = "tests/faults/paired_gate_widened.patch"
 command = "make m8-gate-activity"
 says = "GATE ACTIVITY FAIL"
 
