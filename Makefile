@@ -74,7 +74,7 @@ PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.stamp flow/scan_stitch.tcl flow/report_pl
 CTS_INPUTS = $(LAYOUT_DIR)/place.stamp flow/config_post_place.mk tools/cts.mk flow/spare_cells.tcl \
   $(sort $(wildcard flow/*cts*.tcl flow/route*.tcl))
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.stamp
-ECO_INPUTS = $(LAYOUT_DIR)/route.stamp $(sort $(wildcard flow/eco*.tcl))
+ECO_INPUTS = $(LAYOUT_DIR)/route.stamp $(sort $(wildcard flow/eco*.tcl)) constraints/capture.sdc
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.stamp $(sort $(wildcard flow/final*.tcl))
 
 $(eval $(call content_stamp,$(SYNTH_DIR)/period.stamp,,$(CLK_CORE_PERIOD)))
@@ -299,6 +299,29 @@ timing-classes: $(LAYOUT_DIR)/final.done
 	    openroad -no_splash -exit scripts/feedback_paths.tcl > $(CHECKS_DIR)/classes/feedback_$$corner.log 2>&1 || exit 1; \
 	done
 	cat $(CHECKS_DIR)/classes/endpoint_classes.txt $(CHECKS_DIR)/classes/feedback_SS.txt $(CHECKS_DIR)/classes/feedback_FF.txt
+
+# Scan capture at SS, TT and FF: the two trees' insertion behind the clock
+# muxes and the hold ends within 50 ps by trees, kind and unit. CAPTURE_SPEF_DIR
+# names a folder of corner parasitics (SS.spef, TT.spef, FF.spef), such as a
+# sign-off run's; without it the final extraction serves every corner.
+CAPTURE_DIR ?= $(CHECKS_DIR)/capture
+CAPTURE_SPEF_DIR ?=
+CAPTURE_CORNERS = SS TT FF
+
+.PHONY: capture-classes
+capture-classes: $(LAYOUT_DIR)/final.done
+	mkdir -p $(CAPTURE_DIR)
+	pids=""; for corner in $(CAPTURE_CORNERS); do \
+	  spef=$(abspath $(FINAL_SPEF)); \
+	  if [ -n "$(CAPTURE_SPEF_DIR)" ]; then spef=$(abspath $(CAPTURE_SPEF_DIR))/$$corner.spef; fi; \
+	  test -s $$spef || { echo "no parasitics $$spef"; exit 1; }; \
+	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SPEF=$$spef LAYOUT_SDC=$(abspath constraints/capture.sdc) \
+	    CAPTURE_CORNER=$$corner CAPTURE_OUT=$(abspath $(CAPTURE_DIR))/paths_$$corner.txt \
+	    openroad -no_splash -threads 4 -exit scripts/capture_paths.tcl > $(CAPTURE_DIR)/paths_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(PYTHON) scripts/capture_classes.py $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/paths_$(corner).txt) \
+	  > $(CAPTURE_DIR)/classes.txt; status=$$?; grep -v "scan link" $(CAPTURE_DIR)/classes.txt; exit $$status
 
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path

@@ -87,6 +87,13 @@ export ECO_TREE_LEAD = 30
 export ECO_DELAY_CELL = BUFx2_ASAP7_75t_L
 export ECO_SCAN_CLOCK_CELL = BUFx12_ASAP7_75t_SL
 
+# In scan capture, the ends launched on one tree and captured on the other
+# get delay cells (ECO_DELAY_CELL) at FF until each holds this margin (ps).
+# The trees' offset moves by 11 to 12 ps between SS and FF and is set only at
+# SS, by the shift step above, so the margin keeps twice that drift.
+export ECO_CAPTURE_MARGIN = 25
+export ECO_CAPTURE_ROUNDS = 4
+
 # fill
 # The kit has no metal fill rules, so only filler and decap cells are placed.
 export USE_FILL = 0

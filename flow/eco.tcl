@@ -111,6 +111,56 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -few_cells -verbose
+} elseif {[info exists ::env(ECO_CAPTURE)] && $::env(ECO_CAPTURE)} {
+  # Capture hold between the two trees
+  # In scan capture scan_clk reaches the core registers through
+  # u_core_clock_mux and the APB registers through u_apb_clock_mux, and the
+  # two trees' offset moves by 11 to 12 ps between SS and FF. The ends
+  # launched on one tree and captured on the other (synchronizer first stages,
+  # access and response words) get delay cells on their data pins until each
+  # holds ECO_CAPTURE_MARGIN at this corner. No other end is touched.
+  set ::tree_of {}
+  foreach {tree mux} {core u_core_clock_mux._03_ apb u_apb_clock_mux._03_} {
+    set mux_output [get_pins -of_objects [get_cells $mux] -filter "direction == output"]
+    if {[llength $mux_output] != 1} {
+      utl::error FLW 953 "clock mux $mux not found"
+    }
+    foreach pin [get_fanout -from $mux_output -endpoints_only -trace_arcs all] {
+      dict set ::tree_of [get_full_name [get_cells -of_objects $pin]] $tree
+    }
+  }
+  proc cell_tree {pin} {
+    if {[get_property $pin is_port]} { return none }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $::tree_of $name]} { return [dict get $::tree_of $name] }
+    return none
+  }
+  set padded 0
+  for {set round 1} {1} {incr round} {
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max $::env(ECO_CAPTURE_MARGIN)] {
+      set launch [cell_tree [get_property $path_end startpoint]]
+      set end_pin [get_property $path_end endpoint]
+      set capture [cell_tree $end_pin]
+      if {$launch eq "none" || $capture eq "none" || $launch eq $capture} continue
+      lappend short $end_pin
+    }
+    puts [format "ECO: capture round %d, %d ends between the trees below %s ps" $round [llength $short] \
+      $::env(ECO_CAPTURE_MARGIN)]
+    if {[llength $short] == 0} break
+    if {$round > $::env(ECO_CAPTURE_ROUNDS)} {
+      utl::error FLW 954 "[llength $short] capture ends between the trees still below $::env(ECO_CAPTURE_MARGIN) ps"
+    }
+    foreach end_pin $short {
+      lassign [[$block findInst [get_full_name [get_cells -of_objects $end_pin]]] getLocation] end_x end_y
+      insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $end_pin] \
+        -location [list [expr {double($end_x) / $dbu}] [expr {double($end_y) / $dbu}]] \
+        -buffer_name capture_hold -net_name capture_hold
+      incr padded
+    }
+  }
+  puts "ECO: $padded capture delay cells"
 } else {
   # Hold repair of the ends that still miss
   # The margin is set just under zero, so that ends that meet hold are left as
