@@ -54,7 +54,11 @@ ECO_FUNCTIONAL ?=
 ECO_FUNCTION_SDC = ECO_SDC_FILE=$(abspath constraints/func.sdc)
 ECO_START = $(if $(ECO_FUNCTIONAL),5_4_eco_f,5_3_fillcell)
 ECO_START_SPEF = $(if $(ECO_FUNCTIONAL),5_4_eco_f.spef,5_4_eco_0.spef)
-ECO_REPORT_LINES = $(if $(ECO_FUNCTIONAL),7,5)
+ECO_REPORT_LINES = $(if $(ECO_FUNCTIONAL),11,9)
+
+# Last, capture hold between the two trees at FF, with the capture
+# constraints; then capture and shift are timed again at SS and FF.
+ECO_CAPTURE_SDC = ECO_SDC_FILE=$(abspath constraints/capture.sdc)
 
 $(LAYOUT_DIR)/eco.done: $(LAYOUT_DIR)/eco.stamp $(LAYOUT_DIR)/route.done
 	rm -f $(LAYOUT_RESULTS)/5_4_eco* $(ECO_REPORTS)/5_4_eco*
@@ -79,13 +83,20 @@ endif
 	test -s $(LAYOUT_RESULTS)/5_4_eco_2.odb
 	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_2.spef $(ECO_TIMING) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_2_slow
 	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_2.spef $(ECO_TIMING) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_2_fast
+	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_2.spef ECO_OUTPUT=5_4_eco_c ECO_CLOCKS=0 ECO_CAPTURE=1 \
+	  $(ECO_REPAIR) $(ECO_CAPTURE_SDC) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_c
+	test -s $(LAYOUT_RESULTS)/5_4_eco_c.odb
+	ECO_DB=5_4_eco_c.odb ECO_SPEF=5_4_eco_c.spef $(ECO_TIMING) $(ECO_CAPTURE_SDC) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_c_slow
+	ECO_DB=5_4_eco_c.odb ECO_SPEF=5_4_eco_c.spef $(ECO_TIMING) $(ECO_CAPTURE_SDC) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_c_fast
+	ECO_DB=5_4_eco_c.odb ECO_SPEF=5_4_eco_4.spef $(ECO_TIMING) CORNERS=slow RUN_LOG_NAME_STEM=5_4_eco_4_slow
+	ECO_DB=5_4_eco_c.odb ECO_SPEF=5_4_eco_4.spef $(ECO_TIMING) CORNERS=fast RUN_LOG_NAME_STEM=5_4_eco_4_fast
 ifneq ($(ECO_FUNCTIONAL),)
-	ECO_DB=5_4_eco_2.odb ECO_SPEF=5_4_eco_3.spef $(ECO_TIMING) $(ECO_FUNCTION_SDC) CORNERS=slow \
+	ECO_DB=5_4_eco_c.odb ECO_SPEF=5_4_eco_3.spef $(ECO_TIMING) $(ECO_FUNCTION_SDC) CORNERS=slow \
 	  RUN_LOG_NAME_STEM=5_4_eco_3_slow
 endif
 	cat $(ECO_REPORTS)/5_4_eco_*_slow.rpt $(ECO_REPORTS)/5_4_eco_*_fast.rpt
 	test $$(cat $(ECO_REPORTS)/5_4_eco_*_slow.rpt $(ECO_REPORTS)/5_4_eco_*_fast.rpt | wc -l) -eq $(ECO_REPORT_LINES)
-	cp $(LAYOUT_RESULTS)/5_4_eco_2.odb $(LAYOUT_RESULTS)/5_route.odb
+	cp $(LAYOUT_RESULTS)/5_4_eco_c.odb $(LAYOUT_RESULTS)/5_route.odb
 	touch $@
 
 $(LAYOUT_DIR)/final.done: $(LAYOUT_DIR)/final.stamp $(LAYOUT_DIR)/eco.done
@@ -128,7 +139,7 @@ $(LAYOUT_DIR)/views.done: $(LAYOUT_DIR)/final.done
 	done
 	for grade in $(VIEW_GRADES); do \
 	  period=$${grade%%:*}; suffix=$${grade#*:}; \
-	  for mode in func shift; do \
+	  for mode in func shift capture; do \
 	    CLK_CORE_PERIOD=$$period LAYOUT_DEF=$(abspath $(LAYOUT_DIR))/final/dfr_top.def \
 	      LAYOUT_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef LAYOUT_SDC=$(abspath constraints)/$$mode.sdc \
 	      VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/dfr_top_$$mode$$suffix.sdc \
