@@ -184,6 +184,47 @@ check-spares-bad: $(LAYOUT_DIR)/final.done
 	grep -q "^check_spares: FAIL, registers farther" $(CHECKS_DIR)/spares_bad/report.txt
 	@echo "check_spares failed on the layout with a gap, as it should"
 
+# Scan description for test from the routed DEF (ports, flops in shift order,
+# clock tree, polarity, test pins by mode), held against the shift simulation
+# of the final netlist, which places every flop by the bits that pass its QN.
+# Both read the final layout as it stands and never start a layout run.
+SCAN_DIR ?= $(CHECKS_DIR)/scan
+SCAN_VIEW = $(SCAN_DIR)/dfr_top$(DOC_SUFFIX)_scan.txt
+SCAN_PRODUCT = $(if $(filter m8,$(VARIANT)),eight-macro derivative,release 4.0)
+SCAN_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/$(HISTORY_MACRO).lef
+SCAN_CHECK = $(PYTHON) scripts/check_scan_description.py check --observed $(SCAN_DIR)/observed.txt
+
+.PHONY: scan-description check-scan-description-bad
+scan-description: $(FINAL_DEF) $(FINAL_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_VIEW) $(SCAN_DIR)/summary.rst $(SCAN_DIR)/observed.txt $(SCAN_DIR)/check.txt
+	$(PYTHON) scripts/scan_description.py --def $(FINAL_DEF) $(addprefix --lef ,$(SCAN_LEFS)) \
+	  --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc \
+	  --product "$(SCAN_PRODUCT)" --out $(SCAN_VIEW) --summary $(SCAN_DIR)/summary.rst
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --work $(SCAN_DIR)/sim --macro-model $(MACRO_MODEL) \
+	  --out $(SCAN_DIR)/sim.txt --order $(SCAN_DIR)/observed.txt
+	$(SCAN_CHECK) --description $(SCAN_VIEW) --report $(SCAN_DIR)/check.txt
+
+# The same check on a copy of the description with two neighbours of chain 0
+# exchanged, against the flop order of the last scan-description run
+SCAN_SWAP = 0 100 101
+
+check-scan-description-bad:
+	test -s $(SCAN_VIEW) && test -s $(SCAN_DIR)/observed.txt
+	$(SCAN_CHECK) --description $(SCAN_VIEW) --report $(SCAN_DIR)/check.txt
+	$(PYTHON) scripts/check_scan_description.py swap --description $(SCAN_VIEW) --chain $(word 1,$(SCAN_SWAP)) \
+	  --positions $(wordlist 2,3,$(SCAN_SWAP)) --out $(SCAN_DIR)/bad/$(notdir $(SCAN_VIEW))
+	if $(SCAN_CHECK) --description $(SCAN_DIR)/bad/$(notdir $(SCAN_VIEW)) --report $(SCAN_DIR)/bad/check.txt; then \
+	  echo "check_scan_description passed a description with two flops exchanged"; exit 1; \
+	fi
+	grep -q "^check_scan_description: FAIL, 2 differences" $(SCAN_DIR)/bad/check.txt
+	grep -q "^  chain $(word 1,$(SCAN_SWAP)) position $(word 2,$(SCAN_SWAP)): description .*, simulation " \
+	  $(SCAN_DIR)/bad/check.txt
+	grep -q "^  chain $(word 1,$(SCAN_SWAP)) position $(word 3,$(SCAN_SWAP)): description .*, simulation " \
+	  $(SCAN_DIR)/bad/check.txt
+	@echo "check_scan_description failed on the description with two flops exchanged, as it should"
+
 # Hand-off tables from the final layout: the offset table and pin positions
 # (committed under doc/, named after RUN), and port timing by mode and corner
 RUN ?= $(notdir $(abspath $(LAYOUT_DIR)))

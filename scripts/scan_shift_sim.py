@@ -153,7 +153,12 @@ def kit_models(netlist_cells, flow_home, out_path):
     return missing
 
 
-def harness(ports, top, cycles, chains):
+def probe_reference(name):
+    """Hierarchical reference to a flop's QN, as an escaped name so that any netlist name fits."""
+    return "dut.\\%s .QN" % name.lstrip("\\")
+
+
+def harness(ports, top, cycles, chains, probes=()):
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;"]
     held = {"scan_mode": 1, "scan_en": 1, "core_rst_n": 1, "presetn": 1}
     connections = []
@@ -173,25 +178,100 @@ def harness(ports, top, cycles, chains):
         "  initial begin",
         "    string pattern_file;",
         "    string out_name;",
+    ] + (["    string probe_name;", "    integer probe_file;"] if probes else []) + [
         "    if (!$value$plusargs(\"pattern=%s\", pattern_file)) $fatal(1, \"no +pattern\");",
         "    if (!$value$plusargs(\"out=%s\", out_name)) $fatal(1, \"no +out\");",
         "    $readmemh(pattern_file, pattern);",
         "    out_file = $fopen(out_name, \"w\");",
+    ]
+    if probes:
+        lines += [
+            "    if (!$value$plusargs(\"probe=%s\", probe_name)) $fatal(1, \"no +probe\");",
+            "    probe_file = $fopen(probe_name, \"w\");",
+        ]
+    lines += [
         "    for (cycle = 0; cycle < %d; cycle = cycle + 1) begin" % cycles,
         "      scan_in = pattern[cycle];",
         "      #4;",
         "      $fwrite(out_file, \"%b\\n\", scan_out);",
+    ]
+    # Every flop's QN beside scan_out, in groups, so that no statement gets too wide
+    group = 256
+    for first in range(0, len(probes), group):
+        part = probes[first:first + group]
+        lines.append("      $fwrite(probe_file, \"%s\", %s);" % ("%b" * len(part), ", ".join(
+            probe_reference(name) for name in part)))
+    if probes:
+        lines.append("      $fwrite(probe_file, \"\\n\");")
+    lines += [
         "      scan_clk = 1;",
         "      #5;",
         "      scan_clk = 0;",
         "      #1;",
         "    end",
         "    $fclose(out_file);",
+    ] + (["    $fclose(probe_file);"] if probes else []) + [
         "    $finish;",
         "  end",
         "endmodule",
     ]
     return "\n".join(lines) + "\n"
+
+
+def observe_order(probe_text, probes, pattern, chains, window):
+    """Each flop's chain, position and parity from its QN stream: position k repeats the
+    chain's scan_in k + 1 cycles late."""
+    rows = probe_text.split()
+    cycles = len(pattern)
+    if len(rows) != cycles or any(len(row) != len(probes) for row in rows):
+        raise ChainError("the probe file has %d rows for %d cycles and %d flops" % (len(rows), cycles, len(probes)))
+    sent = ["".join(str((word >> index) & 1) for word in pattern) for index in range(chains)]
+    mask = (1 << window) - 1
+    keys = {}
+    for index in range(chains):
+        for lag in range(1, cycles - window + 1):
+            key = int(sent[index][cycles - window - lag:cycles - lag], 2)
+            if key in keys or key ^ mask in keys:
+                raise ChainError("the pattern repeats a %d-cycle window; use another seed" % window)
+            keys[key] = (index, lag)
+    placed = {}
+    unplaced = []
+    for name, stream in zip(probes, ("".join(column) for column in zip(*rows))):
+        if "x" in stream or "z" in stream:
+            unplaced.append(name)
+            continue
+        key = int(stream[cycles - window:], 2)
+        hit = None
+        for flip in (0, 1):
+            if key ^ (mask if flip else 0) in keys:
+                hit = keys[key ^ (mask if flip else 0)] + (flip,)
+        if hit is None:
+            unplaced.append(name)
+            continue
+        index, lag, flip = hit
+        expected = sent[index][:cycles - lag]
+        if flip:
+            expected = expected.translate(str.maketrans("01", "10"))
+        if stream[lag:] != expected:
+            unplaced.append(name)
+            continue
+        # QN shows the flop's state inverted, so an unflipped stream means an inverted state.
+        placed.setdefault(index, {}).setdefault(lag - 1, []).append((name.lstrip("\\"), flip ^ 1))
+    return placed, unplaced
+
+
+def write_order(path, traced, measured, placed, unplaced):
+    lines = ["# Scan chains as the shift simulation saw them: each flop placed by the stream on its QN",
+             "# flop POSITION NAME in PARITY, PARITY from scan_in to the flop's state"]
+    for index, chain in enumerate(traced):
+        lines.append("chain %d in scan_in[%d] out scan_out[%d] length %d measured %s" % (
+            index, index, index, len(chain["flops"]), measured[index].replace(" ", "_")))
+        for position in sorted(placed.get(index, {})):
+            for name, parity in placed[index][position]:
+                lines.append("flop %d %s in %d" % (position, name, parity))
+        lines.append("end chain %d" % index)
+    lines += ["unplaced %s" % name.lstrip("\\") for name in unplaced]
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -207,10 +287,13 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("VERILATOR", "verilator"))
     parser.add_argument("--chain-report", help="the stitching step's chain report, held against the netlist")
     parser.add_argument("--out", help="file for the key value summary")
+    parser.add_argument("--order", help="file for the flop order seen on every flop's QN in the simulation")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    if args.order:
+        pathlib.Path(args.order).unlink(missing_ok=True)
     try:
         ports, instances, assigns = read_netlist(args.netlist, args.top)
         traced, scan_flops, spare_flops = trace_chains(instances, assigns, args.chains)
@@ -238,7 +321,10 @@ def main():
         return 2
     longest = max(len(chain["flops"]) for chain in traced)
     cycles = longest + args.extra
-    (work / "scan_shift_tb.sv").write_text(harness(ports, args.top, cycles, args.chains))
+    probes = []
+    if args.order:
+        probes = chained + sorted((scan_flops | spare_flops) - set(chained))
+    (work / "scan_shift_tb.sv").write_text(harness(ports, args.top, cycles, args.chains, probes))
     generator = random.Random(args.seed)
     pattern = [generator.getrandbits(args.chains) for _ in range(cycles)]
     (work / "pattern.hex").write_text("".join("%04x\n" % word for word in pattern))
@@ -253,9 +339,10 @@ def main():
     if result.returncode != 0:
         print("scan_shift_sim: FAIL, the simulation did not build (see %s)" % (work / "build.log"))
         return 2
+    probe_option = ["+probe=%s" % (work / "probe.txt")] if probes else []
     result = subprocess.run([str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2",
                              "+verilator+seed+%d" % args.seed, "+pattern=%s" % (work / "pattern.hex"),
-                             "+out=%s" % (work / "scan_out.txt")], capture_output=True, text=True)
+                             "+out=%s" % (work / "scan_out.txt"), *probe_option], capture_output=True, text=True)
     (work / "run.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not (work / "scan_out.txt").exists():
         print("scan_shift_sim: FAIL, the simulation did not run (see %s)" % (work / "run.log"))
@@ -266,6 +353,7 @@ def main():
     # inverted once per SDFH and per inverter on the way.
     lines = []
     failed = 0
+    measured_lags = []
     print("chain  flops  inverted  measured  result")
     for index, chain in enumerate(traced):
         length = len(chain["flops"])
@@ -281,6 +369,7 @@ def main():
                     break
             if measured != "none":
                 break
+        measured_lags.append(measured)
         expected = "%d%s" % (length, " inverted" if inverted else "")
         passed = measured == expected
         note = ""
@@ -304,6 +393,16 @@ def main():
               "spare_flops_on_chains %d" % len(spare_flops & set(chained)), "cycles %d" % cycles,
               "scan_shift_sim %s" % ("fail" if failed else "pass")]
     print("\n".join(lines[-6:]))
+    if args.order:
+        try:
+            placed, unplaced = observe_order((work / "probe.txt").read_text(), probes, pattern, args.chains,
+                                             min(args.extra, 64))
+        except (ChainError, OSError) as error:
+            print("scan_shift_sim: FAIL, %s" % error)
+            return 2
+        write_order(args.order, traced, measured_lags, placed, unplaced)
+        seen = sum(len(names) for chain in placed.values() for names in chain.values())
+        print("observed_flops %d unplaced %d, order in %s" % (seen, len(unplaced), args.order))
     if args.out:
         pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
     return 1 if failed else 0
