@@ -348,6 +348,9 @@ timing-classes: $(LAYOUT_DIR)/final.done
 CAPTURE_DIR ?= $(CHECKS_DIR)/capture
 CAPTURE_SPEF_DIR ?=
 CAPTURE_CORNERS = SS TT FF
+# The ECO's capture step aims 25 ps on the flow's extraction; the ends between
+# the trees must keep 20 ps on any parasitics.
+CAPTURE_CROSS_MIN ?= 20
 
 .PHONY: capture-classes
 capture-classes: $(LAYOUT_DIR)/final.done
@@ -358,11 +361,11 @@ capture-classes: $(LAYOUT_DIR)/final.done
 	  test -s $$spef || { echo "no parasitics $$spef"; exit 1; }; \
 	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_SPEF=$$spef LAYOUT_SDC=$(abspath constraints/capture.sdc) \
 	    CAPTURE_CORNER=$$corner CAPTURE_OUT=$(abspath $(CAPTURE_DIR))/paths_$$corner.txt \
-	    openroad -no_splash -threads 4 -exit scripts/capture_paths.tcl > $(CAPTURE_DIR)/paths_$$corner.log 2>&1 & \
+	    openroad -no_splash -threads 2 -exit scripts/capture_paths.tcl > $(CAPTURE_DIR)/paths_$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
-	$(PYTHON) scripts/capture_classes.py $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/paths_$(corner).txt) \
-	  > $(CAPTURE_DIR)/classes.txt; status=$$?; grep -v "scan link" $(CAPTURE_DIR)/classes.txt; exit $$status
+	$(PYTHON) scripts/capture_classes.py --cross-min $(CAPTURE_CROSS_MIN) \
+	  $(foreach corner,$(CAPTURE_CORNERS),$(CAPTURE_DIR)/paths_$(corner).txt) > $(CAPTURE_DIR)/classes.txt; status=$$?; grep -v "scan link" $(CAPTURE_DIR)/classes.txt; exit $$status
 
 # CSR read multiplexer, the worst functional path, at SS and FF
 .PHONY: read-path

@@ -96,10 +96,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="capture_paths.tcl outputs, one a corner")
     parser.add_argument("--hold-max", type=float, default=50.0, help="hold ends at or below this slack (ps)")
+    parser.add_argument("--cross-min", type=float, default=0.0,
+                        help="least hold slack (ps) of an end between the trees, at every corner")
     parser.add_argument("--worst", type=int, default=5, help="worst cross-tree hold paths listed per corner")
     args = parser.parse_args()
 
     failing = 0
+    short_total = 0
     for path in args.reports:
         try:
             corner, trees, ends = read_report(path)
@@ -122,6 +125,10 @@ def main():
             failing += entry["failing"]
         cross = sorted((end for end in ends if end["check"] == "hold" and end["launch"] != end["capture"]
                         and "none" not in (end["launch"], end["capture"])), key=lambda end: end["slack"])
+        short = [end for end in cross if end["slack"] < args.cross_min]
+        if short:
+            print(f"  {len(short)} ends between the trees below {args.cross_min:g} ps")
+            short_total += len(short)
         print(f"  worst cross-tree hold paths ({len(cross)} at or below {args.hold_max:g} ps)")
         for end in cross[:args.worst]:
             print(f"    {end['slack']:7.1f} {end['launch']}->{end['capture']} data {end['delay']:6.1f}"
@@ -133,8 +140,10 @@ def main():
         print(f"  setup: worst {worst_setup['slack']:.1f} ps ({worst_setup['start']} -> {worst_setup['end']}),"
               f" worst cross-tree {min(end['slack'] for end in cross_setup):.1f} ps over {len(cross_setup)} ends"
               if cross_setup else f"  setup: worst {worst_setup['slack']:.1f} ps, no cross-tree end")
-    print(f"CAPTURE CLASSES {'FAIL' if failing else 'PASS'}: {failing} hold ends below 0")
-    return 1 if failing else 0
+    verdict = "FAIL" if failing or short_total else "PASS"
+    print(f"CAPTURE CLASSES {verdict}: {failing} hold ends below 0,"
+          f" {short_total} ends between the trees below {args.cross_min:g} ps")
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":

@@ -186,8 +186,9 @@ def main():
     parser.add_argument("--lef", action="append", help="cell and macro LEFs (default: the platform's)")
     parser.add_argument("--hold-prefix", action="append",
                         help="instance name prefix of buffers inserted for hold (default: hold, the repair's "
-                             "buffers in the clock tree stage and the ECO, and scan_clock_delay, the ECO's delay "
-                             "buffers on the APB scan clock)")
+                             "buffers in the clock tree stage and the ECO, scan_clock_delay, the ECO's delay "
+                             "buffers on the APB scan clock, and capture_hold, its delay buffers between the "
+                             "clock trees)")
     parser.add_argument("--hold-limit", type=float, default=10.0, help="percent of standard-cell area")
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="percent of cells")
     parser.add_argument("--utilization-limit", type=float, default=70.0,
@@ -198,7 +199,7 @@ def main():
     if not os.path.exists(args.def_path):
         print("cell_shares: FAIL, no DEF at %s" % args.def_path)
         return 2
-    prefixes = args.hold_prefix or ["hold", "scan_clock_delay"]
+    prefixes = args.hold_prefix or ["hold", "scan_clock_delay", "capture_hold"]
     figures = measure(args.def_path, args.lef or platform_lefs(), prefixes)
 
     checks = [

@@ -14,10 +14,10 @@ tree apb flops 10 mux 210.0 min 280.0 mean 285.0 max 290.0
 SETUP = "setup 9500.00 apb core SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R u_apb_bridge.req$_DFF_P_/QN u_csr_core.u_req_sync.meta$_DFF_P_/D 30.00\n"
 
 
-def run(tmp_path, text):
+def run(tmp_path, text, *options):
     report = tmp_path / "paths_FF.txt"
     report.write_text(text)
-    return subprocess.run([sys.executable, str(SCRIPT), str(report)], capture_output=True, text=True)
+    return subprocess.run([sys.executable, str(SCRIPT), str(report), *options], capture_output=True, text=True)
 
 
 def test_clean_report_passes(tmp_path):
@@ -41,6 +41,18 @@ def test_miss_fails(tmp_path):
     result = run(tmp_path, text)
     assert result.returncode == 1
     assert "CAPTURE CLASSES FAIL: 1 hold ends below 0" in result.stdout
+
+
+def test_end_between_trees_below_bound_fails(tmp_path):
+    text = TREES + SETUP + (
+        "hold 12.00 core apb SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R "
+        "u_csr_core.irq_level$_DFF_P_/QN u_apb_bridge.u_irq_sync.meta$_DFF_P_/D 8.00\n"
+        "hold 14.00 core core SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R "
+        "u_csr_core.a$_DFF_P_/QN u_csr_core.b$_DFF_P_/D 8.00\n")
+    result = run(tmp_path, text, "--cross-min", "20")
+    assert result.returncode == 1
+    assert "1 ends between the trees below 20 ps" in result.stdout
+    assert run(tmp_path, text, "--cross-min", "10").returncode == 0
 
 
 def test_unparsed_line_fails(tmp_path):
