@@ -57,6 +57,16 @@ macros, the macro read into the compare with the macro clock early, and the
 spares' reach. It gave D1 to D6, and found the read-modify-write, priming,
 the readout's word, reset, scan shift, re-lock, resync, the pin escape
 budget, the write-data loop and the spares' reach as the plan gave them.
+The scan capture plan of release 6.0 (specification, section Scan capture)
+was reviewed on its constraints, the capture step of the ECO script and the
+first layouts of both products with the step, from sign-off's timing before
+and after and the netlists, on worked cases: an access word into
+``clk_core`` at FF, the first stage of each handshake synchronizer in both
+directions, the macro and counter gates' enables, a macro access in
+capture, the scan ports, the reset synchronizers under ``scan_mode``, func
+and shift hold at FF after the step, and the spares' reach. It gave K1 to
+K15, and found every named timing case holding, the spares unmoved, and no
+blanket exception.
 
 The last column names the testbench run (``+test=NAME``) or the flow step that
 covers the case. Runs marked planned have not been made yet. Results are kept
@@ -586,3 +596,113 @@ in ``runs/``, not here.
        table (``doc/offsets_m8.rst``) and the floorplan check's R0 and MX
        banks with one channel a macro.
      - sign-off under ``signoff/dfr_m8_1g25.toml``, CI floorplan check
+   * - K1
+     - An access word from ``pclk`` into ``clk_core`` at FF held 10.9 ps
+       (derivative 8.5 ps): the gated leaves see 51 ps of skew with no
+       shared clock path, not the 19.7 ps between the trees' means.
+     - none
+     - The capture step lifts all 47 access-word ends to 25.3 ps or more
+       (derivative 26.2 ps). The specification gives the leaves' skew.
+     - sign-off slack (capture, FF) on both layouts; ``make
+       capture-classes``
+   * - K2
+     - First stages of ``u_req_sync``, ``u_ack_sync``, ``u_ready_sync`` and
+       ``u_irq_sync`` at FF held 7.4 to 17.8 ps before the step.
+     - none
+     - After the step 27.0 to 34.8 ps at FF and 60.6 ps or more at SS. Capture
+       is one clock, so metastability does not arise.
+     - sign-off slack (capture, SS and FF); ``make capture-classes``
+   * - K3
+     - The macro and counter gates' enables in capture.
+     - none
+     - All 74 gate enables are timed; hold at FF 74.0 ps or more, the macro
+       gates 162.7 ps or more, setup 5.25 ns or more.
+     - sign-off slack (capture, gating checks)
+   * - K4
+     - The macros are on no chain. Their gates open in shift through the test
+       enable, so shift makes random reads and writes, a capture pulse can
+       write a macro, and the read data reaches 404 flops in release 4.0,
+       which capture unknown values. Timing holds (macro pins 34.2 ps at
+       FF).
+     - medium
+     - The scan notes declare the macro read data unknown in capture. The
+       capturing flops are not listed, and no capture simulation was run.
+     - scan notes, section Capture; open for a pattern set
+   * - K5
+     - ``scan_out`` and ``scan_in`` in capture.
+     - none
+     - ``scan_out`` holds 55.4 ps or more at FF and sets up with 5.5 ns or
+       more. The SI checks stay timed with ``scan_en`` at 0, so the worst
+       capture hold is shift's chain link (6.3 ps, derivative 4.3 ps).
+     - sign-off slack (capture)
+   * - K6
+     - The raw resets have no hold check in capture. Timed as ordinary
+       capture inputs, the four first stages would miss hold at FF by 7.8 to
+       27.0 ps, so a pattern that toggles a reset in the capture cycle is
+       unsafe.
+     - medium
+     - The constraints keep the raw resets as in shift. The test protocol
+       holds both resets at 1 through shift and capture, and the scan
+       description gives them as held at 1 by the tester.
+     - scan notes and scan description (test pins)
+   * - K7
+     - Func and shift after the step.
+     - low
+     - The worst figures at every corner are unchanged. Padded crossings lose
+       45 to 51 ps of the 800 ps bound, and the core reset into the request
+       synchronizer loses 39 ps of setup (174.6 ps left). The derivative's
+       0.9 ps at TT comes from a new reference register of the port delays.
+       The specification and the run record say so.
+     - sign-off slack before and after (``runs/capture-01.rst``)
+   * - K8
+     - The spares' reach after 100 to 102 delay buffers.
+     - none
+     - No spare or other cell moved, and the spare check gives the same
+       figures before and after.
+     - own spare check
+   * - K9
+     - The plan said no step timed the ends between the trees, but the scan
+       flop's D check survives ``scan_en`` at 1, so shift mode times them
+       and its hold repair had padded them to 10 ps.
+     - medium
+     - The specification's account of the cause is corrected. The fix
+       stands: it raises a repair target of 10 ps to 25 ps for this class.
+     - sign-off slack (shift and capture, FF)
+   * - K10
+     - The margin's basis (the trees' drift between SS and FF) does not hold,
+       since the step pads at FF and sign-off times every corner, and no
+       check held the result to it.
+     - low
+     - The basis is the unshared clock paths and the LVT delay buffers
+       against the SLVT tree. ``make capture-classes`` fails below 20 ps
+       between the trees, with a test on a bad report.
+     - ``make capture-classes``; ``tests/test_capture_classes.py``
+   * - K11
+     - The hold-buffer share missed the capture step's buffers.
+     - low
+     - The share counts ``capture_hold`` buffers.
+     - own cell-share check
+   * - K12
+     - ``scan_en`` is held constant in every mode, so its switching into and
+       out of capture is never timed.
+     - low
+     - The test protocol changes ``scan_en`` a full ``scan_clk`` period
+       ahead of and after the capture edge.
+     - scan notes, section Capture
+   * - K13
+     - An end below the margin on no known tree would be skipped silently.
+     - low
+     - The step fails on such a register end. Its failure path for too many
+       rounds was not exercised.
+     - the capture step (``flow/eco.tcl``)
+   * - K14
+     - The capture class target started three sessions of four threads.
+     - low
+     - Two threads each.
+     - ``make capture-classes``
+   * - K15
+     - The specification named review cases that the review table did not
+       hold, and the run record gave a wrong cause for the 0.9 ps.
+     - low
+     - This table, and the corrected record.
+     - this document

@@ -772,15 +772,16 @@ reset ended, neither reset alone can replay, lose or invent an access.
 Modes
 -----
 
-The design has two modes, ``func`` and ``shift``. In shift mode ``scan_mode``
-and ``scan_en`` are 1, ``clock_mux`` gives ``scan_clk`` to both domains, the
-reset synchronizers hold their outputs inactive, and every clock gate is enabled
-through its SE pin.
+The design has three timed modes, ``func``, ``shift`` and ``capture``. In
+shift mode ``scan_mode`` and ``scan_en`` are 1, ``clock_mux`` gives
+``scan_clk`` to both domains, the reset synchronizers hold their outputs
+inactive, and every clock gate is enabled through its SE pin.
 
 With ``scan_mode = 1`` and ``scan_en = 0`` (capture) the design works as in func
 mode, but both domains run on ``scan_clk`` and neither reset can act. An APB
 access driven on ``scan_clk`` therefore completes while ``pclk`` and
-``clk_core`` stand still.
+``clk_core`` stand still. Capture is timed since release 6.0 (section Scan
+capture).
 
 Scan
 ====
@@ -1432,13 +1433,24 @@ Effect on the clock, scan, reset and checks
 * Four-state check. Each new enable is a function of reset registers and the
   reset itself, so no gated clock is unknown after reset.
 * Function. A late or missing macro enable loses a read, a write or a
-  readout, which the locked testbench sees. A gate left always open changes
-  no function. The project's gate activity check runs the workload on the
-  RTL and counts, from the first cycle after the reset, the cycles in which
-  each new gate is open and each macro's access cycles. It fails when a macro
-  gate is open in a cycle without an access, or another new gate is open in
-  more than 2% of the cycles, and it is seen to fail on a copy with one macro
-  gate left open.
+  readout, which the locked testbench sees. A gate left always open, or a
+  macro enabled in more cycles than its accesses, changes no function. The
+  project's gate activity check therefore takes each macro's accesses from
+  the testbench's own traffic and never from the enable. It decodes the
+  frame from ``rx_data`` as the aligner does and expects, for a locked
+  overhead word presented in cycle t, the read of the macro that holds each
+  slice's row in cycle t+5 and its write in t+6. For every ``HIST_ADDR`` write
+  on the APB bus it expects one read of the named macro in its issue cycle
+  (interface document, Access timing in the core), and one cycle later is
+  also accepted when the ``pclk`` edge that samples the access falls within
+  5 ps of a ``clk_core`` edge. From the first cycle after the reset, a macro
+  gate open in a cycle without an expected access, or closed in one with an
+  access, fails the check, as does another new gate open in more than 2% of
+  the cycles. It runs the workload and, because the workload reads no
+  history, also the testbench's history test, in which every macro must see
+  a readout. A run that writes ``CONTROL.rehunt`` fails, since the check does
+  not follow the rehunt's cycle. The check is seen to fail on copies with one
+  macro gate left open and with one macro enabled in every write cycle.
 
 
 Revision 3
@@ -2115,6 +2127,206 @@ Spare cells. The band is unchanged, so the spare plan of release 2.0 carries
 over: 950 spares in 50 clusters, every kind within 30 um of every register, and
 the revision 2 sample within 60 um.
 
+Scan capture
+============
+
+The scan test loads the chains in shift mode, drops ``scan_en`` for one
+``scan_clk`` pulse so that every flop takes its functional D input, and
+unloads the chains again. That capture cycle was left untimed up to release
+5.0. It matters because ``scan_mode`` puts ``scan_clk`` on both clock trees,
+so every path between a ``clk_core`` register and a ``pclk`` register, which
+is a crossing in func mode with only a one-period bound, becomes a path
+inside one clock, launched on one tree and captured on the other. Capture is
+at ``scan_clk`` (10 ns) only; at-speed capture is not part of the test.
+
+Constraints
+-----------
+
+``constraints/capture.sdc`` holds the capture mode. ``scan_mode`` is 1 and
+``scan_en`` 0 by case analysis, ``clk_core`` and ``pclk`` are held at 0, and
+every port, the chain ports included, is driven and strobed on ``scan_clk``
+with the tester's 4 ns, as in shift mode. The raw resets keep the bound of
+one ``clk_core`` period without a hold check, as in the other modes, since
+the tester holds them through the cycle and the reset synchronizers'
+outputs are held inactive. Every clock gate follows its functional enable,
+so the macro and counter gates carry gating checks, and the history macros
+are timed through their gates as in func mode. There is no false or
+multicycle path inside ``scan_clk``, so no proof or assertion is needed. The
+timer keeps the SI arcs of the scan flops with ``scan_en`` at 0, so the
+capture timing also holds every chain link to shift mode's hold.
+
+.. list-table:: Test pins in each mode
+   :header-rows: 1
+   :widths: 16 14 14 28 28
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``scan_clk``
+     - ``clk_core``, ``pclk``
+   * - func
+     - 0
+     - 0
+     - held at 0
+     - running
+   * - shift
+     - 1
+     - 1
+     - 100 MHz
+     - held at 0
+   * - capture
+     - 1
+     - 0
+     - one pulse
+     - held at 0
+
+Paths between the trees
+-----------------------
+
+In capture ``scan_clk`` reaches the 12,100 ``clk_core`` flops through
+``u_core_clock_mux`` and the 95 ``pclk`` flops through ``u_apb_clock_mux``. The
+paths between the two trees are few and short:
+
+* the first stage of each handshake synchronizer: ``u_req_sync`` from the
+  bridge's request into the core, and ``u_ack_sync``, ``u_ready_sync`` and
+  ``u_irq_sync`` from the core into the bridge; their data path is a wire of
+  8 to 20 ps,
+* the access words held by the bridge (``req_address``, ``req_wdata``,
+  ``req_strobe``, ``req_write``) into ``csr_core``'s access registers
+  (configuration into the core), 30 to 50 ps,
+* the response words (``rsp_rdata``, ``rsp_error``) into the bridge's
+  ``apb_prdata`` and ``apb_pslverr`` (status into the CSR), 30 to 50 ps.
+
+The reset synchronizers' first stages take the raw reset ports, not a
+register of the other tree, and their second stages and outputs stay inside
+one tree.
+
+Sign-off timed the capture mode on release 4.0's and the derivative's
+layouts as release 5.0 built them, at SS, TT and FF, before any change (runs
+capture-before-4.0 and capture-before-m8, ``runs/capture-01.rst``). Every
+end met setup and hold. The table gives the two trees' mean arrival at their
+flops behind the muxes and the worst hold end of each class between the
+trees.
+
+.. list-table:: Capture before the fix (release 5.0's layouts, sign-off parasitics, ps)
+   :header-rows: 1
+   :widths: 22 8 13 13 16 14 14
+
+   * - Layout
+     - Corner
+     - ``clk_core`` tree mean
+     - ``pclk`` tree mean
+     - synchronizer first stages
+     - configuration into the core
+     - status into the CSR
+   * - release 4.0
+     - SS
+     - 502.4
+     - 495.1
+     - 24.1
+     - above 50
+     - 49.2
+   * - release 4.0
+     - TT
+     - 374.4
+     - 361.7
+     - 17.0
+     - 31.1
+     - 31.1
+   * - release 4.0
+     - FF
+     - 304.9
+     - 285.2
+     - 13.1
+     - 10.9
+     - 22.2
+   * - derivative
+     - SS
+     - 501.8
+     - 506.6
+     - 22.4
+     - above 50
+     - 44.7
+   * - derivative
+     - TT
+     - 369.7
+     - 370.8
+     - 11.0
+     - 30.1
+     - 25.8
+   * - derivative
+     - FF
+     - 298.8
+     - 292.9
+     - 7.4
+     - 8.5
+     - 17.0
+
+The thinnest ends in capture are the ports and the scan links from
+``scan_in`` (4.3 to 7.8 ps at FF), which shift mode holds already. Of the
+ends that only capture makes real, those between the trees are the
+thinnest, and thinnest at FF. Their margin had no design behind it. The
+scan flop's D pin keeps a hold check with ``scan_en`` at 1, so shift mode
+times these ends too, and the shift-mode hold repair of the ECO had padded
+37 of them in release 4.0 (33 in the derivative) to its own target of
+10 ps; in func mode they are crossings without a hold check. Their launch
+and capture clocks share no cell after the ``scan_clk`` port, so no common
+path is credited over about 250 to 300 ps on each side. The ``pclk`` side
+runs through about 165 ps (FF) of LVT delay buffers that the shift-mode
+step strings on the ``pclk`` mux's ``scan_clk`` pins until the ``pclk``
+tree leads the core tree by at most 30 ps at SS, against the core tree's
+SLVT buffers, so the trees' offset moves by 11 to 12 ps between SS and FF
+in both layouts, a difference between the cell types that the flat 5%
+derate does not cover. The gated leaves of the access words see 51 ps of
+skew at FF (launch at 248.5 ps, capture at 299.6 ps in release 4.0),
+against the 19.7 ps between the trees' means.
+
+The fix
+-------
+
+The trees can't be matched at every corner at once: the ``pclk`` tree is a
+chain of a few buffers behind its own mux, while the core tree's arrivals
+already spread over 46 ps at FF and 76 ps at SS across its 12,100 flops, and a match at FF
+would leave the ``pclk`` tree trailing at SS. The paths between the trees
+are few and have a bound of a whole ``clk_core`` period in func mode, so the
+delay goes on that class of data paths. A last ECO step on the routed
+database, at FF with the capture constraints, finds every hold end launched
+on one tree and captured on the other and puts a delay buffer
+(``BUFx2_ASAP7_75t_L``) on its data pin, round by round, until each holds
+25 ps, a cushion for the unshared clock paths and the two cell types above.
+No other end is touched. The step fails if four rounds are not enough, or if
+a register end below the margin lies behind neither mux. Capture and shift
+are then timed again at SS and FF in the flow, and ``make capture-classes``
+fails where an end between the trees keeps less than 20 ps on sign-off's
+parasitics.
+
+The delay buffers sit on crossings, which func mode bounds to one
+``clk_core`` period without a hold check, and on D pins that shift mode
+times for hold only. Padded crossings lose 45 to 51 ps of their 800 ps
+bound at SS (some ends take two buffers). One func path shares a padded
+pin: the core reset into the request synchronizer's first stage through its
+reset logic, whose setup at SS falls from 213.8 to 174.6 ps (derivative
+230.2 to 187.3 ps). The worst func and shift setup and hold at every corner
+are unchanged (``runs/capture-01.rst``). The trees, the shift-mode chain and
+the scheduled offsets are unchanged.
+
+Both layouts are built with the step by ``make``, and the step was judged on
+the rebuilt layouts before sign-off (``runs/capture-01.rst``): 102 buffers in
+release 4.0's layout and 100 in the derivative's, in two rounds. The worst
+end between the trees then holds 25.3 ps (release 4.0) and 26.2 ps
+(derivative) at FF, and none lies within 50 ps at SS.
+
+Review
+------
+
+The capture plan, its constraints and the capture step were reviewed on
+named cases after the first layouts with the step (design review, K1 to
+K15). The review corrected this section's account of the cause (shift mode
+already timed these ends) and of the cost in func mode, gave the basis of
+the margin, and added the test protocol's rules for the resets, the scan
+enable and the macros (scan notes, sections Test pins and modes and
+Capture).
+
 Targets and where they are checked
 ==================================
 
@@ -2155,7 +2367,7 @@ Targets and where they are checked
      - sign-off's DRC check with four more seeds
    * - each macro clock gate open only in its access cycles out of reset, the
        other new gates in at most 2% of the cycles
-     - the gate activity check on the workload
+     - the gate activity check on the workload and the history test
    * - the eight-macro derivative: every target above at 800 ps, power at most
        104 mW, 8 mW a macro in the drop analysis (release 5.0)
      - sign-off under ``signoff/dfr_m8_1g25.toml``, the own checks, offset table

@@ -89,8 +89,10 @@ export ECO_SCAN_CLOCK_CELL = BUFx12_ASAP7_75t_SL
 
 # In scan capture, the ends launched on one tree and captured on the other
 # get delay cells (ECO_DELAY_CELL) at FF until each holds this margin (ps).
-# The trees' offset moves by 11 to 12 ps between SS and FF and is set only at
-# SS, by the shift step above, so the margin keeps twice that drift.
+# Their launch and capture clocks share no cell after the scan_clk port, so
+# no common path is credited, and the pclk side runs through about 165 ps
+# (FF) of LVT delay buffers against the core tree's SLVT, a difference that
+# the flat 5% derate does not cover.
 export ECO_CAPTURE_MARGIN = 25
 export ECO_CAPTURE_ROUNDS = 4
 

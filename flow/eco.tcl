@@ -140,9 +140,15 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     set short {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                         -slack_max $::env(ECO_CAPTURE_MARGIN)] {
-      set launch [cell_tree [get_property $path_end startpoint]]
+      set start_pin [get_property $path_end startpoint]
+      set launch [cell_tree $start_pin]
       set end_pin [get_property $path_end endpoint]
       set capture [cell_tree $end_pin]
+      # A register end that lies behind neither mux would escape the step.
+      if {($launch eq "none" && ![get_property $start_pin is_port])
+          || ($capture eq "none" && ![get_property $end_pin is_port])} {
+        utl::error FLW 955 "[get_full_name $end_pin] is below $::env(ECO_CAPTURE_MARGIN) ps on no known clock tree"
+      }
       if {$launch eq "none" || $capture eq "none" || $launch eq $capture} continue
       lappend short $end_pin
     }
