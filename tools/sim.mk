@@ -79,3 +79,91 @@ $(BUILD_DIR)/counters/faults/%/sim.txt: $(BUILD_DIR)/counters/faults/%/source.do
 	grep -qx "BENCH FAIL" $(@D)/sim.log || (tail -20 $(@D)/sim.log; echo "counter_tb does not fail on $*"; exit 1)
 	grep -m 3 "^MISMATCH" $(@D)/sim.log > $@
 	@echo "counter_tb fails on $* in the simulator as it should:" && cat $@
+
+# Bench revision 4: the lock's patch on a copy of tb/, with the design's runs and the history
+# window test, alone and behind the history run, at 0, 1 and 2 TCM levels
+BENCH_REV4_PATCH := tests/lock/bench_revision4.patch
+BENCH_REV4_DIR := build/bench-rev4/$(or $(VARIANT),default)
+BENCH_REV4_TB = $(abspath $(BENCH_REV4_DIR))/source/tb
+BENCH_REV4_PERIOD = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
+BENCH_REV4_NEW_RUNS := '+test=history_window' '+test=history +then=history_window'
+BENCH_REV4_NETLISTS := synth-tcm0 synth-tcm1 synth-tcm2 routed-tcm2
+
+.PHONY: bench-revision4 bench-revision4-bad bench-revision4-netlists
+
+bench-revision4: $(foreach level,0 1 2,$(BENCH_REV4_DIR)/rtl-tcm$(level)/summary.txt)
+	@cat $^
+
+$(BENCH_REV4_DIR)/source/patched: $(BENCH_REV4_PATCH) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -a tb $(@D)/tb
+	patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(BENCH_REV4_PATCH)
+	touch $@
+
+# Every run in the simulator, one a line. $(1) is TCM_LEVELS, $(2) the design and its models.
+# A run passes only on exit 0 and a last line BENCH PASS, because the simulator exits 0 on a
+# bench that reports mismatches.
+define bench_rev4_runs
+	{ $(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))" \
+	  && printf '%s\n' $(BENCH_REV4_NEW_RUNS); } > $(@D)/runs.txt
+	cd $(@D) && count=0; failed=0; \
+	while IFS= read -r run; do \
+	  name=$$(echo "$${run#+test=}" | sed 's/ +/_/g; s/=/-/g'); count=$$((count + 1)); start=$$(date +%s); \
+	  timeout 1800 $(SIMULATOR) sim --top dfr_tb -GTCM_LEVELS=$(1) --seed 1 --threads 1 $(SIM_DEFINES) -I$(BENCH_REV4_TB) \
+	    $(BENCH_REV4_TB)/dfr_tb.sv $(2) $$run +period_ns=$(BENCH_REV4_PERIOD) > $$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$name.log)" = "BENCH PASS" ]; then result="BENCH PASS"; \
+	  else result="FAILED, exit $$status, $$(grep -m 1 MISMATCH $$name.log || tail -n 1 $$name.log)"; failed=$$((failed + 1)); fi; \
+	  echo "$$name at TCM_LEVELS = $(1): $$result in $$(($$(date +%s) - start)) s"; \
+	done < runs.txt > summary.tmp; \
+	echo "$(patsubst $(BENCH_REV4_DIR)/%,%,$(@D)): $$((count - failed)) of $$count runs pass" >> summary.tmp; \
+	cat summary.tmp; [ $$count -gt 0 ] && [ $$failed -eq 0 ]
+	mv $(@D)/summary.tmp $@
+endef
+
+$(BENCH_REV4_DIR)/rtl-tcm%/summary.txt: $(BENCH_REV4_DIR)/source/patched $(DESIGN_FILE) $(RTL_FILES) $(SIM_MODELS) \
+  $(wildcard model/*.py) scripts/tcm_variant.py
+	$(PYTHON) scripts/tcm_variant.py --levels $* --out $(@D)
+	$(call bench_rev4_runs,$*,-f sources.f $(abspath $(SIM_MODELS)))
+
+# The patched test must fail on the sign-off survivor: the row 3 macro of slice 0 read at the
+# row 2 word, from bit 0 of its row constant inverted. The survivor is in the sixteen-macro
+# organization, so this runs without HISTORY_PAIRED in either product.
+BENCH_REV4_BAD_MODELS := $(abspath tb/models/fakeram_256x128.sv tb/models/ICGx2_ASAP7_75t_L.sv)
+
+bench-revision4-bad: $(BENCH_REV4_DIR)/source/patched
+	$(PYTHON) scripts/tcm_variant.py --levels 2 --out $(BENCH_REV4_DIR)/bad --break rtl/oh_history.sv \
+	  'assign rmw_read = tag_oh & (tag_row == ROW);' "assign rmw_read = tag_oh & (tag_row == ((m == 3) ? (ROW ^ 2'b01) : ROW));"
+	cd $(BENCH_REV4_DIR)/bad && $(SIMULATOR) sim --top dfr_tb -GTCM_LEVELS=2 --seed 1 --threads 1 \
+	  -I$(BENCH_REV4_TB) $(BENCH_REV4_TB)/dfr_tb.sv -f sources.f $(BENCH_REV4_BAD_MODELS) +test=history_window \
+	  +period_ns=$(BENCH_REV4_PERIOD) > history_window.log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 history_window.log)" = "BENCH PASS" ]; then \
+	    echo "history_window passed a design whose row 3 macro is read at the row 2 word"; exit 1; fi
+	tail -n 1 $(BENCH_REV4_DIR)/bad/history_window.log | grep -qx "BENCH FAIL"
+	grep -q "^MISMATCH.*after a readout of macro 3 at" $(BENCH_REV4_DIR)/bad/history_window.log
+	grep -m 2 "^MISMATCH" $(BENCH_REV4_DIR)/bad/history_window.log
+	@echo "bench-revision4-bad: history_window fails on the survivor as it should"
+
+# The same runs on netlists with the kit's cell models: the product's own synthesized and
+# routed netlists at 2 levels, and netlists synthesized here at 0 and 1. Routed netlists exist
+# only at 2.
+BENCH_REV4_ROUTED ?= $(LAYOUT_DIR)/final/dfr_top.v
+
+bench-revision4-netlists: $(foreach name,$(BENCH_REV4_NETLISTS),$(BENCH_REV4_DIR)/$(name)/runs/summary.txt)
+	@cat $^
+
+$(BENCH_REV4_DIR)/synth-tcm%/dfr_top.v: $(RTL_FILES) tools/synth.tcl $(FLOW_SDC)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth SYNTH_DIR=$(@D) TCM_LEVELS=$* SYNTH_THREADS=1
+
+$(BENCH_REV4_DIR)/%/runs/summary.txt: BENCH_REV4_NETLIST = $(BENCH_REV4_DIR)/$*/dfr_top.v
+$(BENCH_REV4_DIR)/synth-tcm2/runs/summary.txt: BENCH_REV4_NETLIST = $(SYNTH_NETLIST)
+$(BENCH_REV4_DIR)/routed-tcm2/runs/summary.txt: BENCH_REV4_NETLIST = $(BENCH_REV4_ROUTED)
+$(BENCH_REV4_DIR)/synth-tcm0/runs/summary.txt: $(BENCH_REV4_DIR)/synth-tcm0/dfr_top.v
+$(BENCH_REV4_DIR)/synth-tcm1/runs/summary.txt: $(BENCH_REV4_DIR)/synth-tcm1/dfr_top.v
+
+$(BENCH_REV4_DIR)/%/runs/summary.txt: $(BENCH_REV4_DIR)/source/patched $(DESIGN_FILE) $(MACRO_MODEL) \
+  scripts/kit_cell_models.py scripts/tcm_variant.py
+	test -s $(BENCH_REV4_NETLIST) || { echo "no netlist $(BENCH_REV4_NETLIST)"; exit 1; }
+	$(PYTHON) scripts/tcm_variant.py --levels $(lastword $(subst -tcm, ,$*)) --out $(@D)
+	$(PYTHON) scripts/kit_cell_models.py --netlist $(BENCH_REV4_NETLIST) --out $(@D)/cells.v
+	$(call bench_rev4_runs,$(lastword $(subst -tcm, ,$*)),-nospecify $(abspath $(@D))/cells.v \
+	  $(abspath $(BENCH_REV4_NETLIST)) $(abspath $(MACRO_MODEL)))
