@@ -417,12 +417,16 @@ $(COUNTER_DIR)/counter_tb.log: tb/counter_tb.sv $(UNIT_SOURCES)
 	mv $@.tmp $@
 	@echo "counter_tb: BENCH PASS"
 
-# Clock gate activity in the workload: each macro gate opens only in its access
-# cycles, the counter and local gates in at most 2% of the cycles
+# Clock gate activity: each macro gate open exactly in the accesses that the
+# bench's traffic and history readouts call for, as the check decodes them from
+# rx_ and the APB bus, and the counter and local gates in at most 2% of the
+# cycles. Sign-off's power workload reads no history, so a second run of the
+# bench's history test adds readouts, and there every macro must see one.
 ACTIVITY_DIR ?= $(BUILD_DIR)/activity
 ACTIVITY_RTL ?= $(UNIT_SOURCES)
 ACTIVITY_BUILD = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module gate_activity -Itb $(VERILATOR_DEFINES) \
   -o gate_activity
+ACTIVITY_LINES = ^GATE ACTIVITY\|^macro\|^slice\|^u_\|^mismatch
 
 .PHONY: gate-activity gate-activity-bad
 gate-activity: $(ACTIVITY_DIR)/report.txt
@@ -431,25 +435,38 @@ $(ACTIVITY_DIR)/report.txt: tests/activity/gate_activity.sv tb/dfr_tb.sv tb/dfr_
 	rm -rf $(ACTIVITY_DIR)/obj && mkdir -p $(ACTIVITY_DIR)
 	$(ACTIVITY_BUILD) --Mdir $(ACTIVITY_DIR)/obj $(ACTIVITY_RTL) tb/dfr_tb.sv tests/activity/gate_activity.sv \
 	  > $(ACTIVITY_DIR)/build.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/build.log; exit 1; }
-	$(ACTIVITY_DIR)/obj/gate_activity +test=workload > $(ACTIVITY_DIR)/run.log 2>&1 || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
-	grep -q "^BENCH PASS" $(ACTIVITY_DIR)/run.log || { tail -20 $(ACTIVITY_DIR)/run.log; exit 1; }
-	grep "^GATE ACTIVITY\|^macro\|^slice\|^u_" $(ACTIVITY_DIR)/run.log > $@.tmp
-	grep -qx "GATE ACTIVITY PASS" $@.tmp || { cat $@.tmp; exit 1; }
+	$(ACTIVITY_DIR)/obj/gate_activity +test=workload > $(ACTIVITY_DIR)/workload.log 2>&1 \
+	  || { tail -20 $(ACTIVITY_DIR)/workload.log; exit 1; }
+	$(ACTIVITY_DIR)/obj/gate_activity +test=history +readouts > $(ACTIVITY_DIR)/history.log 2>&1 \
+	  || { tail -20 $(ACTIVITY_DIR)/history.log; exit 1; }
+	for run in workload history; do \
+	  grep -q "^BENCH PASS" $(ACTIVITY_DIR)/$$run.log || { tail -20 $(ACTIVITY_DIR)/$$run.log; exit 1; }; \
+	done
+	for run in workload history; do echo "run $$run"; grep "$(ACTIVITY_LINES)" $(ACTIVITY_DIR)/$$run.log; done > $@.tmp
+	test "$$(grep -cx "GATE ACTIVITY PASS" $@.tmp)" = 2 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@cat $@
 
-# The same check on a copy with one macro gate left open, where it must fail
-gate-activity-bad: $(UNIT_SOURCES)
-	rm -rf $(ACTIVITY_DIR)/bad && mkdir -p $(ACTIVITY_DIR)/bad/source
-	cp $(UNIT_SOURCES) $(ACTIVITY_DIR)/bad/source/
-	patch -p2 --quiet -d $(ACTIVITY_DIR)/bad/source < $(ACTIVITY_FAULT)
-	if $(MAKE) --no-print-directory gate-activity ACTIVITY_DIR=$(ACTIVITY_DIR)/bad \
-	  ACTIVITY_RTL="$(addprefix $(ACTIVITY_DIR)/bad/source/,$(notdir $(UNIT_SOURCES)))" > $(ACTIVITY_DIR)/bad/make.log 2>&1; then \
-	  echo "gate-activity passed a copy with a macro gate left open"; exit 1; \
-	fi
-	grep -q "^macro  $(ACTIVITY_FAULT_MACRO) open.*open without access *[1-9]" $(ACTIVITY_DIR)/bad/make.log \
-	  || { tail -30 $(ACTIVITY_DIR)/bad/make.log; exit 1; }
-	@echo "gate-activity failed on the copy with macro $(ACTIVITY_FAULT_MACRO)'s gate left open, as it should"
+# The same check on copies with one macro gate fault each, where it must fail:
+# the gate left open, and the macro enabled in more cycles than its accesses.
+# Both faults are planted in macro ACTIVITY_FAULT_MACRO.
+ACTIVITY_FAULTS = $(ACTIVITY_FAULT) $(subst always_open,widened,$(ACTIVITY_FAULT))
+
+gate-activity-bad: $(UNIT_SOURCES) $(ACTIVITY_FAULTS)
+	rm -rf $(ACTIVITY_DIR)/bad
+	for fault in $(ACTIVITY_FAULTS); do \
+	  folder=$(ACTIVITY_DIR)/bad/$$(basename $$fault .patch); \
+	  mkdir -p $$folder/source && cp $(UNIT_SOURCES) $$folder/source/ || exit 1; \
+	  patch -p2 --quiet -d $$folder/source < $$fault || exit 1; \
+	  if $(MAKE) --no-print-directory gate-activity ACTIVITY_DIR=$$folder \
+	    ACTIVITY_RTL="$(addprefix $$folder/source/,$(notdir $(UNIT_SOURCES)))" > $$folder/make.log 2>&1; then \
+	    echo "gate-activity passed the copy with $$fault"; exit 1; \
+	  fi; \
+	  grep -q "^GATE ACTIVITY FAIL" $$folder/make.log \
+	    && grep -q "^macro  *$(ACTIVITY_FAULT_MACRO) open.*open without access *[1-9]" $$folder/make.log \
+	    || { tail -30 $$folder/make.log; exit 1; }; \
+	  echo "gate-activity failed on the copy with $$fault at macro $(ACTIVITY_FAULT_MACRO), as it should"; \
+	done
 
 # Faulty copies of the RTL, one counter fault each, on which the bench must fail
 COUNTER_MUTANTS := no_saturation snapshot_drops_increment aligner_no_saturation aligner_snapshot_drops_event

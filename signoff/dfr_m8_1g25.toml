@@ -72,6 +72,14 @@ patch = "tests/faults/paired_gate_always_open.patch"
 command = "make m8-gate-activity"
 says = "GATE ACTIVITY FAIL"
 
+# A macro enabled in more cycles than its accesses, caught by the gate
+# activity check against the accesses it counts from the bench's traffic
+[[fault]]
+name = "paired_gate_widened"
+patch = "tests/faults/paired_gate_widened.patch"
+command = "make m8-gate-activity"
+says = "GATE ACTIVITY FAIL"
+
 [[fault]]
 name = "paired_gate_widened"
 patch = "tests/faults/paired_gate_widened.patch"

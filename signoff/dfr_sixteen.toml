@@ -12,8 +12,9 @@ name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # Deliberate faults of the macro clock gates: a late or missing enable is
-# caught by the bench; a gate left open changes no function and is caught by
-# the gate activity check on the workload
+# caught by the bench; a gate left open, or a macro enabled in more cycles
+# than its accesses, changes no function and is caught by the gate activity
+# check
 [[fault]]
 patch = "tests/faults/macro_gate_late.patch"
 fails = "bench"
@@ -29,6 +30,12 @@ fails = "bench"
 [[fault]]
 name = "macro_gate_always_open"
 patch = "tests/faults/macro_gate_always_open.patch"
+command = "make gate-activity"
+says = "GATE ACTIVITY FAIL"
+
+[[fault]]
+name = "macro_gate_widened"
+patch = "tests/faults/macro_gate_widened.patch"
 command = "make gate-activity"
 says = "GATE ACTIVITY FAIL"
 
