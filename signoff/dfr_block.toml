@@ -49,6 +49,14 @@ from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized by reset_sync in both domains"
 
+# In capture both reset_sync chains run on scan_clk, and their outputs are
+# held inactive by scan_mode; the raw resets still reach the first stages.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["capture"]
+reason = "asynchronous reset inputs into the first stage of reset_sync in both trees, whose outputs scan_mode holds inactive in capture; the tester holds both resets at 1 through the capture cycle"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req"]
