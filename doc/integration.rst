@@ -470,14 +470,25 @@ gates included, is open in shift mode.
 A test runs in this order:
 
 1. Set ``scan_mode = 1`` and keep it there for the whole test. Both clock muxes
-   select ``scan_clk``, and both internal resets are held inactive, so the
-   reset pins may be left as they are.
+   select ``scan_clk``, and both internal resets are held inactive. Hold
+   ``core_rst_n`` and ``presetn`` at 1 through shift and capture, because they
+   still reach the reset synchronizers' first stages, which are timed
+   against ``scan_clk`` without a hold check.
 2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
    cycles in releases 3.0 and 4.0, with ``scan_in`` driven and ``scan_out`` sampled
    within the 4 ns budgets on ``scan_clk``.
-3. Set ``scan_en = 0`` for the capture pulses, then shift again to unload.
+3. Set ``scan_en = 0`` a full ``scan_clk`` period ahead of the capture pulse,
+   pulse ``scan_clk`` once, and set ``scan_en = 1`` a full period after it,
+   then shift again to unload. Capture is timed at ``scan_clk``'s 10 ns at
+   SS, TT and FF since release 6.0 (specification, section Scan capture).
+   The macros are on no chain, so their read data is unknown in capture.
 4. Before leaving test, set ``scan_mode = 0`` with ``scan_clk`` low and assert
    both resets, because the flops and the macros hold test data.
+
+The scan notes (Bangkok-DFR scan for test) give the test pins by mode, the shift and
+capture sequences and each product's chains, and ``make scan-description``
+writes the scan description of the routed layout, flop by flop, checked
+against the scan shift simulation.
 
 Only shift is a timed mode of the block. Capture uses the functional paths on
 ``scan_clk`` at 100 MHz. Its setup is covered by the functional closure at
