@@ -80,12 +80,6 @@ patch = "tests/faults/paired_gate_widened.patch"
 command = "make m8-gate-activity"
 says = "GATE ACTIVITY FAIL"
 
-[[fault]]
-name = "paired_gate_widened"
-patch = "tests/faults/paired_gate_widened.patch"
-command = "make m8-gate-activity"
-says = "GATE ACTIVITY FAIL"
-
 # The paired organization on its own: both rows of a macro written in one
 # frame, readouts between them, and stale halves after lock
 [[extra_bench]]
