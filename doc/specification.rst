@@ -2340,6 +2340,10 @@ Targets and where they are checked
        and at 888.9 ps on one layout
      - sign-off timing on the routed design with extracted parasitics, under
        ``signoff/dfr_1g25.toml`` and ``signoff/dfr.toml``
+   * - scan capture: setup and hold at SS, TT and FF, and every end between
+       the clock trees at least 20 ps on hold (release 6.0)
+     - sign-off timing of the capture mode under all three configurations,
+       and ``make capture-classes``
    * - port budgets, port registers within 30 ps of the mean
      - sign-off timing
    * - insertion at most 350 ps at SS, every sink
