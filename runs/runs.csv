@@ -82,3 +82,14 @@ views-09,2026-12-22 df64882,signoff,,,,,,,,the derivative's view check by its ow
 ci-11,2026-12-22 4238dc6,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME on the new machine: passed in 19 minutes
 ci-12,2026-12-22 e9f07e2,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 17 minutes
 layout-4.0-compare,2026-12-22 74c0414,route,,,,,,,,make final in a fresh clone of release 4.0's commit 74c0414: its final DEF is byte-equal (SHA-256) to the default build of signoff-16
+capture-before-4.0,2026-12-22 9b0733a,signoff,73.0,0.0,6.3,,,,,signoff run signoff/dfr_1g25.toml --only slack constrained exceptions sdc on release 4.0's layout rebuilt at 2602ce1: PASS; capture at SS TT FF meets setup and hold; ends between the clock trees down to 10.9 ps at FF (runs/capture-01.rst)
+capture-before-m8,2026-12-22 9b0733a,signoff,39.0,0.0,4.3,,,,,the same on the derivative's layout rebuilt at 2602ce1: PASS; ends between the clock trees down to 7.4 ps at FF (runs/capture-01.rst)
+capture-01,2026-12-22 305dca6,eco,73.0,0.0,6.3,,,,,capture delay step at FF (margin 25 ps): 102 buffers in release 4.0 and 100 in the derivative in two rounds; signoff --only slack clocks electrical PASS on both; ends between the trees 25.3 ps (4.0) and 26.2 ps (derivative) at FF; func and shift worst figures unchanged (runs/capture-01.rst)
+early-capture,2026-12-22 305dca6,signoff,,,,,,,,signoff run --early on both products' placed DEFs with the capture mode: PASS (constrained 26 of 26; sdc 31 of 31)
+crossings-capture,2026-12-22 5e406d8,signoff,,,,,,,,signoff run signoff/dfr_1g25.toml --only crossings after the capture reset entry: PASS 10 of 10 (the first make signoff at 5a3d8e0 failed crossings in capture: 4 reset crossings with no entry)
+scan-desc-01,2026-12-22 305dca6,checks,,,,,,,,make scan-description and m8-scan-description: the description of each routed DEF equals the shift simulation flop by flop (16 chains; 12151 and 12159 flops); check-scan-description-bad fails on two exchanged flops as it should
+activity-01,2026-12-22 5a3d8e0,checks,,,,,,,,make gate-activity and m8-gate-activity against the accesses decoded from the bench's traffic: PASS in the workload and the history run (64 readouts); gate-activity-bad fails on the gate left open and the widened enable; the old check passed the widened enable; sign-off --only faults PASS 12 of 12 and 13 of 13
+bench-rev4-01,2026-12-22 c116f9a,bench,,,,,,,,bench revision 4 patch: passes on the RTL of both products at TCM_LEVELS 0 1 2 and on their synthesized and routed netlists; fails on the row-constant mutant; sign-off mutant draw on a patched copy 30 of 30 and 20 of 20 (runs/bench-rev4-01.rst)
+ci-13,2026-12-22 5a3d8e0,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 22 minutes (with the capture mode in the early check)
+signoff-17,2026-12-22 259263b,signoff,73.0,0.0,6.3,,0,9295.9,66008,fresh clone with an empty build folder and HOME: layouts rebuilt from the RTL at fe01da6 then the three sign-off runs with --record by hand two at a time: SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each; capture timed at SS TT FF); figures here are release 4.0's at 1.25 GHz; derivative setup 39.0 hold 4.3 power 96.84 mW (runs/signoff-17.rst)
+views-10,2026-12-22 259263b,signoff,,,,,,,,check_views on release 4.0's views of signoff-17's clone by the Makefile's command line: VIEWS PASS (LEF 2341 pins; Liberty within 5.0 ps at SS TT FF; func shift and capture SDCs of both grades clean)
