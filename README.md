@@ -15,8 +15,35 @@ derivative of the same block, from the same RTL, keeps the overhead in eight
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: release 5.0, the eight-macro derivative beside release 4.0.**
-Release 5.0 adds a derivative for a chip whose memory set has the
+**Status: release 6.0 in preparation: scan capture timed and closed in both products, signed off, release runs pending.**
+Release 6.0 times the capture cycle of the scan test (`scan_mode` 1,
+`scan_en` 0, `scan_clk` on both clock trees) at SS, TT and FF in release
+4.0's layout and in the derivative, under a third mode in all three sign-off
+configurations (`constraints/capture.sdc`; specification, section Scan
+capture). Timed on release 5.0's layouts, capture met setup and hold, but
+the paths between the `clk_core` and `pclk` trees (synchronizer first
+stages, access and response words) held only 7.4 to 13.1 ps at FF, on
+launch and capture clocks that share no cell after the port and run
+through different cell types. A last ECO step puts delay buffers on those
+data pins at FF until each holds 25 ps: 102 buffers in release 4.0's layout
+and 100 in the derivative's, after which the worst such end holds 25.3 ps
+and 26.2 ps and the worst func and shift figures are unchanged
+(`runs/capture-01.rst`). Outline, pins, pin order, function and `ID` are
+unchanged. The release also adds a scan description for the test team
+(`doc/scan.rst`, `make scan-description`), a gate activity check judged
+against the accesses of the bench's own traffic and readouts, and bench
+revision 4, a patch of the locked testbench for the lock
+(`tests/lock/bench_revision4.patch`, `runs/bench-rev4-01.rst`). From a fresh clone
+with an empty build folder and HOME, both layouts were rebuilt from the RTL,
+and sign-off gave SIGNOFF PASS under `signoff/dfr_1g25.toml`,
+`signoff/dfr.toml` and `signoff/dfr_m8_1g25.toml` with `--record`, the
+capture mode timed at every corner in each (run signoff-17,
+`runs/signoff-17.rst`); its records are in commit 94c5152. The
+release runs (`signoff run ... --release` on each configuration at that
+commit) have not been made, so release 6.0 is not yet released; the
+figures below are signoff-17's.
+
+Release 5.0 (commit df64882) adds a derivative for a chip whose memory set has the
 single-port 256-word, 256-bit macro (`fakeram7_256x256`) in place of the
 256 x 128 one: the overhead history in eight macros, each holding two rows of
 one slice, at 1.25 GHz, as a drop-in for release 4.0 with the same function,
@@ -87,30 +114,31 @@ the lock holds a second limits file; those runs were not repeated here.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0, 1.25 GHz | Release 4.0, 1.125 GHz | Release 5.0 derivative, 1.25 GHz |
-|---|---|---|---|---|---|---|---|---|---|
-| Power at the workload | at most 100 mW (3.0) | 150.7 mW | 150.7 mW | 150.7 mW | 150.73 mW | 95.02 mW | 97.76 mW (goal at most 104) | 94.58 mW | 96.84 mW (goal at most 104) |
-| Power outside the macros | 10% below 2.1 (3.0) | | | | 36.24 mW | 28.74 mW (20.7% lower) | 31.45 mW | 28.30 mW (21.9% lower) | 31.63 mW |
-| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Latency `rx_` to `pl_` | 6 cycles at most | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word |
-| Cells (synthesis) | about 50,000 planned, 75,000 at most | 47,929 | 47,903 and 57 by the ECO | 47,903 | 47,903, and 51 spares used | 49,416 | 49,459 | 49,459 | 51,332 |
-| Outline, pins, pin order | release 1.0's | 161.298 x 268.920 um | unchanged | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
-| Setup at SS, functional and shift | no violation | +81.9 ps, +788.2 ps | +58.3 ps, +788.2 ps | +87.7 ps, +788.1 ps | +44.1 ps, +788.1 ps | +83.1 ps, +814.5 ps | +73.0 ps, +727.0 ps | +161.9 ps, +815.9 ps | +39.0 ps, +725.8 ps |
-| Hold at SS, TT and FF, both modes | no violation | +2.5 ps (shift, FF) | +2.8 ps (shift, FF) | +9.1 ps (shift, FF) | +9.1 ps (shift, FF) | +5.1 ps (shift, FF) | +6.3 ps (shift, FF) | +6.3 ps (shift, FF) | +4.3 ps (shift, FF) |
-| Hold, functional at FF | no violation | +11.4 ps | +11.3 ps | +11.7 ps | +11.7 ps | +9.0 ps | +11.7 ps | +11.7 ps | +12.3 ps |
-| Insertion delay at SS, every sink | 350 ps | 333.0 ps | 333.1 ps | 327.7 ps | 327.8 ps | 332.2 ps | 333.2 ps | 333.2 ps | 327.3 ps |
-| Skew, unscheduled tree with port and through-bus registers | 80 ps | 42.0 ps | 42.0 ps | 36.1 ps | 36.2 ps | 34.9 ps | 29.8 ps | 29.8 ps | 30.7 ps |
-| Port registers from the mean arrival | 30 ps | 23.1 ps | 23.1 ps | 22.7 ps | 22.8 ps | 13.7 ps | 11.9 ps | 11.9 ps | 14.3 ps |
-| Scheduled offsets (3.0: 7 groups; 4.0: 6 groups) | within ±120 ps | −66.6 to +30.0 ps | −66.6 to +30.0 ps | −83.4 to +27.4 ps | −83.5 to +27.4 ps | −78.5 to +17.0 ps | −76.7 to −42.8 ps | −76.7 to −42.8 ps | −76.3 to −45.4 ps (6 groups) |
-| Hold buffers, share of standard-cell area | under 10% | 8.30% | 8.29% | 8.19% | 8.19% | 8.62% | 7.63% | 7.63% | 7.20% |
-| SLVT share of cells | 25% | 4.13% | 4.14% | 3.26% | 3.26% | 4.81% | 6.48% | 6.48% | 2.75% |
-| Static IR drop per rail, 4 mW per macro | 3% | 1.76% VDD, 1.68% VSS | 1.76%, 1.68% | 1.57% VDD, 1.67% VSS | 1.57%, 1.67% | 1.48% VDD, 1.58% VSS | 1.58% VDD, 1.67% VSS | 1.43% VDD, 1.50% VSS | 1.60% VDD, 1.78% VSS (8 mW per macro) |
-| Router violations, LVS | none | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean |
-| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules (five draws) |
-| Coverage, lines and branches | 90% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.5% | 99.5%, 97.5% | 99.5%, 97.9% |
-| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 30 of 30, 20 of 20 |
-| Spare cells, distance of each kind from every register | 30 um planned | none | none | 950, 19.3 um at most | 899 left, 28.5 um at most | 950, 19.2 um at most | 950, 20.2 um at most | 950, 20.2 um at most | 950, 19.2 um at most |
-| Spares for a fix of revision 2's size | 60 um planned | | | 52.6 um | 68.9 um | 54.9 um | 54.4 um | 54.4 um | 55.8 um |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0 | Release 4.0, 1.25 GHz | Release 4.0, 1.125 GHz | Release 5.0 derivative, 1.25 GHz | Release 6.0, 4.0 layout at 1.25 GHz; derivative |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Power at the workload | at most 100 mW (3.0) | 150.7 mW | 150.7 mW | 150.7 mW | 150.73 mW | 95.02 mW | 97.76 mW (goal at most 104) | 94.58 mW | 96.84 mW (goal at most 104) | 97.76 mW; 96.84 mW (goals at most 104) |
+| Power outside the macros | 10% below 2.1 (3.0) | | | | 36.24 mW | 28.74 mW (20.7% lower) | 31.45 mW | 28.30 mW (21.9% lower) | 31.63 mW | 31.45 mW; 31.63 mW (1.125 GHz: 28.30 mW) |
+| Throughput, sustained all-valid traffic | 1.0 word/cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0; 1.0 |
+| Latency `rx_` to `pl_` | 6 cycles at most | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word | 6, every word; 6, every word |
+| Cells (synthesis) | about 50,000 planned, 75,000 at most | 47,929 | 47,903 and 57 by the ECO | 47,903 | 47,903, and 51 spares used | 49,416 | 49,459 | 49,459 | 51,332 | 49,459; 51,332 (and 102; 100 capture delay buffers in layout) |
+| Outline, pins, pin order | release 1.0's | 161.298 x 268.920 um | unchanged | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) |
+| Setup at SS, functional and shift | no violation | +81.9 ps, +788.2 ps | +58.3 ps, +788.2 ps | +87.7 ps, +788.1 ps | +44.1 ps, +788.1 ps | +83.1 ps, +814.5 ps | +73.0 ps, +727.0 ps | +161.9 ps, +815.9 ps | +39.0 ps, +725.8 ps | +73.0 ps, +727.0 ps; +39.0 ps, +725.8 ps |
+| Hold at SS, TT and FF, both modes | no violation | +2.5 ps (shift, FF) | +2.8 ps (shift, FF) | +9.1 ps (shift, FF) | +9.1 ps (shift, FF) | +5.1 ps (shift, FF) | +6.3 ps (shift, FF) | +6.3 ps (shift, FF) | +4.3 ps (shift, FF) | +6.3 ps; +4.3 ps (shift and capture, FF, a chain link) |
+| Hold, functional at FF | no violation | +11.4 ps | +11.3 ps | +11.7 ps | +11.7 ps | +9.0 ps | +11.7 ps | +11.7 ps | +12.3 ps | +11.8 ps; +12.3 ps |
+| Capture at SS, TT and FF: setup, hold, and hold between the clock trees | no violation | not timed | not timed | not timed | not timed | not timed | not timed | not timed | not timed | +727.0 ps, +6.3 ps, 25.3 ps; +725.8 ps, +4.3 ps, 26.2 ps |
+| Insertion delay at SS, every sink | 350 ps | 333.0 ps | 333.1 ps | 327.7 ps | 327.8 ps | 332.2 ps | 333.2 ps | 333.2 ps | 327.3 ps | 333.2 ps; 327.3 ps |
+| Skew, unscheduled tree with port and through-bus registers | 80 ps | 42.0 ps | 42.0 ps | 36.1 ps | 36.2 ps | 34.9 ps | 29.8 ps | 29.8 ps | 30.7 ps | 29.8 ps; 30.7 ps |
+| Port registers from the mean arrival | 30 ps | 23.1 ps | 23.1 ps | 22.7 ps | 22.8 ps | 13.7 ps | 11.9 ps | 11.9 ps | 14.3 ps | 11.9 ps; 14.3 ps |
+| Scheduled offsets (3.0: 7 groups; 4.0: 6 groups) | within ±120 ps | −66.6 to +30.0 ps | −66.6 to +30.0 ps | −83.4 to +27.4 ps | −83.5 to +27.4 ps | −78.5 to +17.0 ps | −76.7 to −42.8 ps | −76.7 to −42.8 ps | −76.3 to −45.4 ps (6 groups) | −76.7 to −42.8 ps; −76.3 to −45.4 ps |
+| Hold buffers, share of standard-cell area | under 10% | 8.30% | 8.29% | 8.19% | 8.19% | 8.62% | 7.63% | 7.63% | 7.20% | 7.70%; 7.27% (capture buffers counted) |
+| SLVT share of cells | 25% | 4.13% | 4.14% | 3.26% | 3.26% | 4.81% | 6.48% | 6.48% | 2.75% | 6.47%; 2.75% |
+| Static IR drop per rail, 4 mW per macro | 3% | 1.76% VDD, 1.68% VSS | 1.76%, 1.68% | 1.57% VDD, 1.67% VSS | 1.57%, 1.67% | 1.48% VDD, 1.58% VSS | 1.58% VDD, 1.67% VSS | 1.43% VDD, 1.50% VSS | 1.60% VDD, 1.78% VSS (8 mW per macro) | 1.58% VDD, 1.67% VSS; 1.60% VDD, 1.78% VSS (8 mW per macro) |
+| Router violations, LVS | none | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean; 0, clean |
+| DRC (the flow's ASAP7 deck) | no class beyond a stock block's | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules | 0 in judged rules (five draws) | 0 in judged rules (default draw only); 0 in judged rules (default draw only) |
+| Coverage, lines and branches | 90% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.4% | 99.5%, 97.5% | 99.5%, 97.5% | 99.5%, 97.9% | 99.5%, 97.5%; 99.5%, 97.9% |
+| Mutants, all and control logic | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 29 of 30 (30 with the extra bench), 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20; 30 of 30, 20 of 20 |
+| Spare cells, distance of each kind from every register | 30 um planned | none | none | 950, 19.3 um at most | 899 left, 28.5 um at most | 950, 19.2 um at most | 950, 20.2 um at most | 950, 20.2 um at most | 950, 19.2 um at most | 950, 20.2 um at most; 950, 19.2 um at most |
+| Spares for a fix of revision 2's size | 60 um planned | | | 52.6 um | 68.9 um | 54.9 um | 54.4 um | 54.4 um | 55.8 um | 54.4 um; 55.8 um |
 
 Runs: release 1.0 from route-06 and signoff-06 (commit 2dd2fbc), release 1.1
 from eco-01 and signoff-07 (commit 62ed15a), release 2.0 from route-09 and
@@ -134,6 +162,15 @@ in release 3.0, left the schedule: at 800 ps its class does not need it, and
 the deeper tree left the insertion limit no room for its delay stages. The
 mutant draw holds release 3.0's survivor again, which only the project's
 extra bench catches.
+Release 6.0's column is sign-off's run signoff-17 on layouts rebuilt in a
+fresh clone (sign-off runs at commits 5e406d8 and 259263b,
+`runs/signoff-17.rst`), with the own checks on the same layouts, and the
+class figures between the clock trees from capture-01 on the working build,
+whose final DEFs are byte-equal to the clone's in both products (`runs/capture-01.rst`).
+At 1.125 GHz (`signoff/dfr.toml`) the same layout gives setup +161.9 ps,
+94.58 mW and 0.781 of release 2.1's power outside the macros. Its DRC ran
+the default draw only. In this run sign-off's mutant draw caught 30 of 30 in both
+products.
 
 ## Power
 
@@ -172,7 +209,7 @@ in port buffers and the history's write-data multiplexers
 (`runs/route-14.rst`, by unit).
 
 Hold buffers are the repair's `hold*` buffers and the ECO stage's
-`scan_clock_delay*` buffers, counted by instance in the final DEF against the
+`scan_clock_delay*` and `capture_hold*` buffers, counted by instance in the final DEF against the
 area of every standard cell except fill, decap and taps, spares included
 (`scripts/cell_shares.py`). The hand-off views (GDS, LEF, Liberty at SS, TT
 and FF, netlist, SPEF, and an SDC per mode for each grade) passed their check
@@ -210,7 +247,19 @@ functional ECO step, its own checks, equivalence (EQUIVALENT), views with
 their check, timing-class tables, sign-off's DRC with four more seeds, and
 sign-off of both layouts rebuilt from a fresh clone (signoff-16), in
 release mode at commit df64882 under all three configurations
-(`runs/release-5.0.rst`), and the timing-class tables on that build.
+(`runs/release-5.0.rst`), and the timing-class tables on that build. For
+release 6.0: the capture mode's constraints, its timing before the fix
+with the class table by trees, kind and unit (`make capture-classes`), the
+capture delay step in the ECO with its guard, the plan's review (K1 to K15)
+with its corrections, the reset crossing entry for capture, the scan
+description with its check against the shift simulation and its failing
+copy, the gate activity check against the bench's traffic with a history
+run and the widened-enable fault in both configurations, bench revision 4
+with its runs, and sign-off of both layouts rebuilt from a fresh clone under all three
+configurations (signoff-17) with the views' check on release 4.0's new views
+(VIEWS PASS, capture SDCs included, run views-10). Not yet done for 6.0:
+the release runs, sign-off's DRC with four more seeds on the new GDS, and
+the view check on the derivative's views.
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
@@ -222,11 +271,14 @@ macros hold almost nothing of their own, so their places could not be read
 back and the union of the five draws was not counted. In the derivative a
 history readout issued while the macro is busy with the other row's
 read-modify-write waits two more cycles than in release 4.0 (same word,
-review finding D5). The gate activity check takes the macro enable itself as
-the access, so a fault that widens that enable would pass it, and the
-workload makes no readout (finding of the derivative's RTL work, not
-answered by a test). Capture in scan test is not a timed mode, and no ATPG was run, so no
-pattern set exists for release 4.0's chains. One mutant of sign-off's draw
+review finding D5). No ATPG tool is on the machine, so no pattern set and
+no fault coverage exist for either product's chains. In capture the macros
+are on no chain and their read data is unknown to a pattern generator, and
+the test protocol must hold both resets at 1 and change `scan_en` a full
+period away from the capture pulse, since no mode times those pins
+switching (review findings K4, K6, K12). The capture step's failure path for
+too many rounds was not exercised. The gate activity check decodes the
+frame itself and can't judge a run that re-hunts. One mutant of sign-off's draw
 survives the locked testbench (29 of 30 caught, above the 85% bar), as in
 release 3.0: bit 0 of the row constant that selects macro (slice 0, row 3)
 for its overhead read. With the macro's clock gated, the word read by
@@ -235,6 +287,9 @@ MFAS, so only a history readout of that macro between the two overhead words
 shows the fault. The project's extra bench
 `tests/benches/history_window_tb.sv`, which sign-off also runs, catches it
 (30 of 30 with both benches); at a release only the locked testbench counts.
+Bench revision 4 (`tests/lock/bench_revision4.patch`) carries a test of the
+top-level testbench that catches it, ready for the lock; `tb/` stays equal to
+the lock in this release.
 The
 frame aligner's byte rotator is mapped by synthesis from the whole netlist
 and moved by 1,358 cells between releases 2.1 and 3.0 with its RTL
@@ -265,11 +320,20 @@ Other targets: `make unit` (the unit testbenches), `synth`, `floorplan`,
 `check-spares-bad` (the spare check failing on a layout with a region of
 spares removed), `gate-activity` and `gate-activity-bad` (the clock gate
 activity in the workload, and the same check failing on a copy with a macro
-gate left open), `tables` (the offset table and pin positions under `doc/`,
+gate left open or a widened macro enable), `tables` (the offset table and pin positions under `doc/`,
 and `port-report`, the port timing by mode and corner), `read-path`,
 `pictures`, `release-1.0-layout` (release 1.0's layout from its commit, for
 the frozen check), `timing-classes` (setup endpoints by unit and the feedback
-classes of the final layout), and `make signoff`, which rebuilds every stage of
+classes of the final layout), `capture-classes` (the scan capture mode at
+SS, TT and FF: both trees' insertion behind the clock muxes and the hold
+ends by trees, kind and unit, failing below 0 ps or below 20 ps between the
+trees; `CAPTURE_SPEF_DIR` takes a sign-off run's corner parasitics),
+`scan-description` (the scan description of the routed layout, checked
+flop by flop against the scan shift simulation, with
+`check-scan-description-bad` showing the check fail on two exchanged flops),
+`bench-revision4`, `bench-revision4-bad` and `bench-revision4-netlists`
+(the testbench with the lock's patch on the RTL at three TCM levels, on the
+row-constant mutant, and on the netlists), and `make signoff`, which rebuilds every stage of
 both layouts from a clean checkout, runs the own checks on each and the full
 sign-off of release 4.0's layout under `signoff/dfr_1g25.toml` and
 `signoff/dfr.toml` and of the derivative's under `signoff/dfr_m8_1g25.toml`
@@ -298,7 +362,7 @@ tools, their versions and the step each one runs are listed in
 | `tb/` | top-level testbench, four-state check, macro and clock-gate models, unit benches |
 | `tests/` | Python tests of the scripts, test cases, extra benches, deliberate faults, the derivative's macro model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC for the functional and shift modes, `clk_core`'s period from `CLK_CORE_PERIOD` |
+| `constraints/` | SDC for the functional, shift and capture modes, `clk_core`'s period from `CLK_CORE_PERIOD` |
 | `flow/` | layout settings and hook scripts by stage |
 | `scripts/` | floorplan, clock, cell-share, spare-cell, scan-shift and view checks, pictures |
 | `signoff/` | sign-off configurations of release 4.0 at two grades and of the derivative, their shared settings and the specification's limits |
