@@ -93,3 +93,4 @@ bench-rev4-01,2026-12-22 c116f9a,bench,,,,,,,,bench revision 4 patch: passes on 
 ci-13,2026-12-22 5a3d8e0,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 22 minutes (with the capture mode in the early check)
 signoff-17,2026-12-22 259263b,signoff,73.0,0.0,6.3,,0,9295.9,66008,fresh clone with an empty build folder and HOME: layouts rebuilt from the RTL at fe01da6 then the three sign-off runs with --record by hand two at a time: SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each; capture timed at SS TT FF); figures here are release 4.0's at 1.25 GHz; derivative setup 39.0 hold 4.3 power 96.84 mW (runs/signoff-17.rst)
 views-10,2026-12-22 259263b,signoff,,,,,,,,check_views on release 4.0's views of signoff-17's clone by the Makefile's command line: VIEWS PASS (LEF 2341 pins; Liberty within 5.0 ps at SS TT FF; func shift and capture SDCs of both grades clean)
+ci-14,2026-12-22 fdb85f6,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 20 minutes

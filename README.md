@@ -259,7 +259,8 @@ with its runs, and sign-off of both layouts rebuilt from a fresh clone under all
 configurations (signoff-17) with the views' check on release 4.0's new views
 (VIEWS PASS, capture SDCs included, run views-10). Not yet done for 6.0:
 the release runs, sign-off's DRC with four more seeds on the new GDS, and
-the view check on the derivative's views.
+the view check on the derivative's views. CI passed on a fresh clone of fdb85f6 (run
+ci-14).
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
 macro power are estimates, because the macro views are typical only, and each
