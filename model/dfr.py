@@ -110,6 +110,7 @@ class DelayMeasurement:
         self.originate = False
         self.start_pending = False
         self.tx = 0
+        self.received_last = 0
         self.running = False
         self.count = 0
         self.delay = 0
@@ -138,11 +139,13 @@ class DelayMeasurement:
             self.running = True
         elif self.running:
             self.count = min(self.count + 1, DELAY_LIMIT)
-            if received == self.tx:
+            # the echo is the received bit's change to ours, not its level
+            if received == self.tx and received != self.received_last:
                 self.running = False
                 self.delay = self.count
                 self.done = True
                 finished = True
+        self.received_last = received
         return (self.tx if self.originate else received), finished
 
     def register(self):

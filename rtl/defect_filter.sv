@@ -13,12 +13,15 @@ module defect_filter #(
 
   logic [2:0] run;
   logic [2:0] run_next;
+  logic       clear_late;
 
-  // run counts consecutive frames whose sample differs from the defect state
+  // run counts consecutive frames whose sample differs from the defect state.
+  // A clear in an update cycle acts one cycle later, so the frame's sample still takes
+  // effect and a defect that it sets shows for a cycle before the clear removes it.
   always_comb begin
     defect_next = defect;
     run_next = run;
-    if (clear) begin
+    if (clear_late || (clear && !update)) begin
       defect_next = 1'b0;
       run_next = '0;
     end else if (update) begin
@@ -37,9 +40,11 @@ module defect_filter #(
     if (rst) begin
       defect <= 1'b0;
       run <= '0;
+      clear_late <= 1'b0;
     end else begin
       defect <= defect_next;
       run <= run_next;
+      clear_late <= clear && update;
     end
   end
 

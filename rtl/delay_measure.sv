@@ -1,7 +1,7 @@
 // Delay measurement of one DM bit (path or one TCM level), in frames.
 // In return mode the received DM bit is sent back as it is. In originate mode we send
 // our own bit, and a start request toggles it at the next frame strobe and begins a count
-// that advances at every later strobe until the received bit equals the sent one.
+// that advances at every later strobe until the received bit changes to the sent one.
 module delay_measure (
   input  logic        clk,
   input  logic        rst,
@@ -17,6 +17,7 @@ module delay_measure (
 );
 
   logic        transmit;
+  logic        received_last;
   logic        pending;
   logic        running;
   logic [15:0] count;
@@ -28,7 +29,8 @@ module delay_measure (
   always_comb begin
     take_start = strobe && originate && (pending || start);
     count_next = (count == 16'hFFFF) ? count : count + 16'd1;
-    finish = strobe && originate && running && !take_start && (received == transmit);
+    finish = strobe && originate && running && !take_start && (received == transmit)
+             && (received != received_last);
     if (!originate) begin
       send = received;
     end else if (take_start) begin
@@ -46,6 +48,16 @@ module delay_measure (
       pending <= 1'b0;
     end else if (start) begin
       pending <= 1'b1;
+    end
+  end
+
+  // Only a change of the received bit is an echo. A far end that already sent our new
+  // level, or the echo of an earlier toggle after a restart, must not end the count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      received_last <= 1'b0;
+    end else if (strobe) begin
+      received_last <= received;
     end
   end
 

@@ -2,7 +2,8 @@
 // The slice's overhead bytes are taken from its lane on the overhead words of rows 0 to 2
 // and held for the frame. The section check runs the cycle after row 0's word, and the
 // path and TCM checks, defect filters and delay measurement the cycle after row 2's word,
-// which is when res_valid pulses with the frame's backward report fields.
+// which is when res_valid pulses with the frame's backward report fields. A loss of frame
+// in that cycle drops only res_valid, and the checks still take the last locked word.
 module slice_monitor #(
   parameter  int TCM_LEVELS = 1,
   localparam int TW = (TCM_LEVELS > 0) ? TCM_LEVELS : 1,
@@ -144,7 +145,8 @@ module slice_monitor #(
   end
 
   // A loss of frame in the check cycle drops the frame's results, so that no stale strobe
-  // can follow the loss strobe of the backward report.
+  // can follow the loss strobe of the backward report. The checks themselves run on
+  // check_frame, because the row 2 word left pl_ while still locked.
   assign frame_tick = check_frame && !ev_lof;
 
   bip8_accumulator u_bip8_accumulator (
@@ -292,7 +294,7 @@ module slice_monitor #(
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .update      (frame_tick),
+    .update      (check_frame),
     .sample      (sm_status_received[3]),
     .defect      (sm_bdi_defect),
     .defect_next (unused_sm_bdi_next)
@@ -302,7 +304,7 @@ module slice_monitor #(
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .update      (frame_tick),
+    .update      (check_frame),
     .sample      (sm_status_received[2]),
     .defect      (sm_iae_defect),
     .defect_next (unused_sm_iae_next)
@@ -312,7 +314,7 @@ module slice_monitor #(
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .update      (frame_tick),
+    .update      (check_frame),
     .sample      (pm_status_received[3]),
     .defect      (pm_bdi_defect),
     .defect_next (unused_pm_bdi_next)
@@ -322,7 +324,7 @@ module slice_monitor #(
     .clk         (clk),
     .rst         (rst),
     .clear       (clear),
-    .update      (frame_tick),
+    .update      (check_frame),
     .sample      (pm_maintenance),
     .defect      (pm_maintenance_defect),
     .defect_next (pm_maintenance_next)
@@ -333,7 +335,7 @@ module slice_monitor #(
     .clk        (clk),
     .rst        (rst),
     .abort      (clear),
-    .strobe     (frame_tick),
+    .strobe     (check_frame),
     .originate  (dm_path_originate),
     .start      (dm_path_start),
     .received   (dmp_received),
@@ -350,7 +352,7 @@ module slice_monitor #(
       .counter_clk     (counter_clk),
       .rst             (rst),
       .clear           (clear),
-      .check           (frame_tick),
+      .check           (check_frame),
       .bip_received    (tcm_bip_received[l]),
       .status_received (tcm_status_received[l]),
       .parity          (parity),

@@ -386,6 +386,49 @@ def test_delay_measurement_loopback():
         assert [report.dmp[1] for report in model.reports] == [0] * 10
 
 
+def test_delay_measurement_restart():
+    # toggles at the strobes of frames 3 and 4 and a loop of 4 frames, so both echoes arrive
+    # after the restart and only the second one ends it
+    traffic = Traffic(10, seed=19)
+    traffic.loopback(3, 4, 0, "dmp")
+    traffic.loopback(4, 4, 0, "dmp")
+
+    def start(model):
+        model.dm_control(originate_path=0b0001, start_path=0b0001)
+
+    _, model = run(traffic, actions={aligned_number(3, 10, 5): start, aligned_number(4, 200, 5): start})
+    assert [report.dmp[0] for report in model.reports] == [0, 0, 0, 1] + [0] * 6
+    assert model.registers()[0x160] == (1 << 31) | 4
+    assert model.registers()[0x00C] >> 12 & 0xF == 0b0001
+
+
+def test_delay_measurement_against_constant_bit():
+    # the far end sends 1 in every frame, so our toggle to 1 is never echoed
+    traffic = Traffic(10, seed=19)
+    traffic.dm_echo(0, 0, "dmp")
+
+    def start(model):
+        model.dm_control(originate_path=0b0001, start_path=0b0001)
+
+    _, model = run(traffic, actions={aligned_number(3, 10, 5): start})
+    assert [report.dmp[0] for report in model.reports][3:] == [1] * 7
+    assert model.registers()[0x160] == 0
+    assert model.registers()[0x00C] >> 12 & 0xF == 0
+
+
+def test_rehunt_after_last_row2_word():
+    # frame 4's row 2 word is the last one taken before the rehunt, so locked frames 1 to 4
+    # count their TCM BEI, its third STAT 000 sets dLTC, and the clear is a second change
+    traffic = Traffic(6, seed=23)
+    traffic.set(range(2, 6), 1, tcm1_stat=0b000)
+    traffic.set(range(0, 6), 1, tcm1_bei=2)
+    rehunt = aligned_number(4, 2 * WORDS_PER_ROW + 1, 5)
+    _, model = run(traffic, gap_chance=0, actions={rehunt: lambda model: model.rehunt()})
+    assert counter(model, 1, TCM_BEI) == 2 * 4
+    assert model.registers()[0x00C] >> 16 & 0xF == 0b0010
+    assert model.defects() >> 8 & 0xFF == 0
+
+
 def tti_frame(history, slice_number, mfas, trace):
     history.frame_start(slice_number, mfas)
     for row in range(4):
