@@ -441,7 +441,11 @@ from that.
      - ``pl_lock`` is 0 from cycle X+4, which carries the loss-of-frame
        ``bwd_strobe`` if the aligner was locked. The rx word of cycle X-2 is the
        first that leaves with ``pl_lock = 0``, and the aligner does not search
-       its window.
+       its window. The monitors check, count and sample every overhead word
+       that leaves in cycle X+3 or earlier. A frame whose word 478 leaves in
+       cycle X+2 or X+3 gets no frame ``bwd_strobe``, and a defect that this
+       word sets reads 1 in ``DEFECTS`` for one cycle only (X+3 or X+4), and its
+       set and its clear both set the defect-change bit.
    * - ``HIST_ADDR`` capture
      - the macro read is issued in cycle X+2, or in the first later cycle in
        which the read-modify-write leaves the macro free, and ``HIST_DATA0`` to
@@ -932,6 +936,9 @@ same cycle or overlap in time, with what is seen.
        strobe. None of them disturbs the frame in progress otherwise.
    * - A DM start while a measurement runs
      - At the next strobe the bit toggles again and the count restarts from 0.
+       The echo of the earlier toggle does not end the measurement, because
+       only a change of the received bit to the new value is an echo
+       (specification, Delay measurement).
    * - Any access while the core is in reset, or before ``core_ready`` has
        returned
      - Answered at once with ``apb_pslverr = 1`` and ``apb_prdata = 0``, no

@@ -291,8 +291,12 @@ Slice monitors
 ==============
 
 Each of the four slice monitors checks the section (SM), the path (PM) and
-``TCM_LEVELS`` tandem connection levels of its slice. A monitor works only on
-frames with ``pl_lock = 1`` (SYNC or OOF).
+``TCM_LEVELS`` tandem connection levels of its slice. A monitor works on every
+overhead word that leaves ``pl_`` with ``pl_lock = 1`` (SYNC or OOF). This
+includes word 478 when loss of frame or a rehunt follows it at once. That
+word's checks, counts, defect samples and delay measurement strobe are all
+taken, and only its frame's backward report strobe is dropped, because the
+loss-of-frame strobe has already gone out.
 
 BIP-8
 -----
@@ -375,11 +379,19 @@ slice's resync.
 Every change of a defect of a slice, a clear at loss of frame included, sets
 that slice's defect-change interrupt bit.
 
+Loss of frame clears the defects at the end of the cycle before ``pl_lock``
+falls, so ``DEFECTS`` reads 0 from the first cycle with ``pl_lock = 0``. If
+``pl_`` carries word 478 in the cycle before ``pl_lock`` falls, each filter
+takes that word's sample first and the clear one cycle later. A defect that
+the word sets then reads 1 for one cycle, the first with ``pl_lock = 0``, and
+both its set and its clear set the defect-change bit.
+
 Counters
 --------
 
 Every slice has these counters. They are 32 bits wide, saturate at
-``0xFFFF_FFFF`` and count only in locked frames.
+``0xFFFF_FFFF`` and count only the checks of overhead words that leave ``pl_``
+with ``pl_lock = 1``, the last one before a loss of frame included.
 
 .. list-table::
    :header-rows: 1
@@ -431,26 +443,43 @@ Originate mode (originate = 1)
   The DM bit sent is our own bit ``dm_tx``, 0 after reset. A start request
   waits for the next frame strobe of a locked frame. In that strobe ``dm_tx``
   inverts, the count clears and the measurement runs. At each later strobe the
-  count increments by 1, and if that frame's received DM bit equals ``dm_tx``
-  the measurement stops, with DELAY = count, the done flag set and the DM-done
-  interrupt.
+  count increments by 1. The measurement stops at the echo, the first strobe
+  whose frame's received DM bit equals ``dm_tx`` and differs from the previous
+  frame's received DM bit, with DELAY = count, the done flag set and the
+  DM-done interrupt.
 
-DELAY is the number of frames from the strobe that sent the toggled bit to the
-strobe of the frame in which the echo was received. An echo received in the
-frame right after the toggle was sent reads DELAY = 1. The count saturates at
-``0xFFFF``. One frame is 956 words, about 1.16 us at the OTUC4 rate.
+The echo is thus the change of the received bit to ``dm_tx``, and a far end
+that sends a constant bit equal to the new ``dm_tx`` never ends the
+measurement. DELAY is the number of frames from the strobe that sent the
+toggled bit to the strobe of the frame in which the echo was received. An echo
+received in the frame right after the toggle was sent reads DELAY = 1. The
+count saturates at ``0xFFFF``. One frame is 956 words, about 1.16 us at the
+OTUC4 rate.
 
 Example. Software writes ``DM_CONTROL`` with slice 0's path originate bit and
 path start bit set. At the next strobe (frame f) ``bwd_dmp[0]`` goes from 0 to
 1. The far end loops the bit back, and the first frame whose received DMp is 1
 is f+3. The strobes of frames f+1 and f+2 count 1 and 2. The strobe of frame f+3
-counts 3, sees the echo and stops, so ``DM_PATH`` of slice 0 reads delay 3 with
-done = 1.
+counts 3, sees the received bit change to 1 and stops, so ``DM_PATH`` of slice
+0 reads delay 3 with done = 1.
+
+A start while a measurement runs restarts it. At its strobe ``dm_tx`` inverts
+again and the count restarts from 0, and the echo of the earlier toggle does
+not end the measurement, because it is a change to the old value of
+``dm_tx``.
+
+Example. The far end returns in frame n+4 the DMp bit sent at the strobe of
+frame n (a loop of 4 frames). A start toggles ``bwd_dmp[0]`` from 0 to 1 at the
+strobe of frame f, and a second start toggles it back to 0 at the strobe of
+f+1. Frame f+4 brings the 1 and does not stop the count. Frame f+5 brings the 0,
+so its strobe counts 4 and stops, and ``DM_PATH`` reads delay 4 with done = 1.
 
 Writing start clears the done flag. A start in return mode is dropped at the
 next strobe. Loss of frame, the slice's resync, and clearing the originate bit
-abort a running measurement without setting done. The delay field holds the
-last completed measurement and is meaningful only while done = 1.
+abort a running measurement without setting done. A loss of frame that follows
+word 478 at once aborts in that frame's strobe, so an echo in that frame does
+not complete the measurement. The delay field holds the last completed
+measurement and is meaningful only while done = 1.
 
 Backward report
 ===============
@@ -474,6 +503,10 @@ in a strobe cycle and hold between strobes.
   every BDI = 1 and every BEI = 0. The DM bits keep their previous values. No
   further strobe comes until the first strobe after the next lock, so the
   egress framer holds BDI = 1 meanwhile.
+* If ``pl_lock`` falls one or two cycles after the cycle in which ``pl_``
+  carries word 478, that frame has no strobe of its own. The loss-of-frame
+  strobe comes ahead of it or in its place, and the frame's checks still
+  count (Slice monitors).
 * After reset, one such strobe (every BDI = 1, every BEI = 0) comes in the cycle
   from edge E+2 to E+3 (see Resets below), because the aligner starts unlocked.
 * During reset ``bwd_strobe`` and every field are 0.
