@@ -121,8 +121,8 @@ Clocks
        block's own synchronizers.
    * - ``scan_clk``
      - 100 MHz
-     - Shift mode only. It drives both domains through the block's clock muxes
-       while ``scan_mode = 1``.
+     - Shift and capture (``scan_mode = 1``). It drives both domains through
+       the block's clock muxes.
 
 The block was closed at 800 ps and signed off at 800 ps and 888.9 ps. The
 functional SDC of each grade differs only in ``clk_core``'s period and in the
@@ -390,8 +390,9 @@ Hand-off views
      - parasitics extracted from the routed block, one file per corner
    * - SDC
      - one per mode for each grade, with the port budgets above:
-       ``dfr_top_func.sdc`` and ``dfr_top_shift.sdc`` at 1.125 GHz,
-       ``dfr_top_func_1g25.sdc`` and ``dfr_top_shift_1g25.sdc`` at 1.25 GHz
+       ``dfr_top_func.sdc``, ``dfr_top_shift.sdc`` and ``dfr_top_capture.sdc``
+       at 1.125 GHz, and the same names with ``_1g25`` before ``.sdc`` at
+       1.25 GHz
 
 The Makefile builds all of these from a clean checkout. The macro models are
 typical-only, so the macro arcs in the Liberty views are estimates.
@@ -490,12 +491,6 @@ capture sequences and each product's chains, and ``make scan-description``
 writes the scan description of the routed layout, flop by flop, checked
 against the scan shift simulation.
 
-Only shift is a timed mode of the block. Capture uses the functional paths on
-``scan_clk`` at 100 MHz. Its setup is covered by the functional closure at
-800 ps, but hold on the capture paths between the two clock domains, which
-share ``scan_clk`` in test, was not timed, so ATPG should mask the
-synchronizers' first stages.
-
 Reset sequence
 ==============
 
@@ -527,6 +522,12 @@ between strobes.
 * While the core is in reset, ``bwd_strobe`` and every field are 0. A framer
   that has seen no strobe since its own reset should send BDI.
 
+While this block alone is in core reset, the framer must send every BDI = 1 and
+every BEI = 0, as after loss of frame, until the strobe that follows the reset.
+The block gives no strobe in reset, so a framer that held the last strobe's
+values would keep sending BDI 0 and the last frame's BEI, which the far end
+would count again in every frame.
+
 The DM bits follow the same strobes. In return mode they echo what was
 received, and in originate mode they carry the block's own bit, which software
 toggles through ``DM_CONTROL``.
@@ -536,7 +537,8 @@ The eight-macro derivative
 
 The derivative is built with ``make m8-views``; its hand-off views land in
 ``build/m8/layout/views`` with the same names as release 4.0's, and an SDC
-per mode at 800 ps (``dfr_top_func_1g25.sdc``, ``dfr_top_shift_1g25.sdc``).
+per mode at 800 ps (``dfr_top_func_1g25.sdc``, ``dfr_top_shift_1g25.sdc``,
+``dfr_top_capture_1g25.sdc``).
 Everything in the sections above holds for it except the figures below, which
 come from its routed layout (run route-14, ``make m8-port-report``).
 

@@ -301,7 +301,9 @@ TCM report ports are driven 0.
      - out 4 ns
      - level interrupt, registered on ``pclk``
 
-The ``bwd_`` outputs are 93 bits at ``TCM_LEVELS = 2``, as built, and 69 at one level.
+While locked, in a cycle with ``pl_valid = 0``, ``pl_sof`` is 0 and ``pl_row``
+and ``pl_mfas`` are free. The ``bwd_`` outputs are 93 bits at
+``TCM_LEVELS = 2``, as built, and 69 at one level.
 
 Timing at the ports
 -------------------
@@ -432,6 +434,8 @@ from that.
      - the register reads the new value from cycle X+1
    * - ``CHANGE_MAPn`` W1C
      - the bits read 0 from cycle X+2
+   * - ``DM_CONTROL`` start or originate change
+     - acts at the first frame ``bwd_strobe`` from cycle X+3 on
    * - ``CONTROL.force_bdi``
      - the register reads the new value from cycle X+1. Every frame
        ``bwd_strobe`` from cycle X+2 on carries section, path and TCM BDI = 1 in
@@ -814,7 +818,11 @@ every counter to its snapshot and clears it at the end of cycle X+1. An event
 counts in the cycle at whose end the counter adds it. For a slice counter that
 is the cycle after the monitor's check of the byte or field, and for the
 aligner's ``FAS_ERR``, ``OOF_EVENTS`` and ``LOF_EVENTS`` it is the cycle of the
-event itself. An event counted in cycle X or earlier goes into the snapshot,
+event itself. A monitor checks a row 0 or row 2 field in the cycle in which
+``pl_`` carries that overhead word. The MFAS check and the ``FAS_ERR``,
+``OOF_EVENTS`` and ``LOF_EVENTS`` events fall in the cycle before ``pl_``
+carries the frame's word 0, or for loss of frame the cycle before ``pl_lock``
+falls. An event counted in cycle X or earlier goes into the snapshot,
 and one counted in cycle X+1 or later into the new period. "The same cycle" in
 the table below means cycle X+1.
 
@@ -931,14 +939,20 @@ same cycle or overlap in time, with what is seen.
        leaves the bit 1, and one that acts after it leaves 0.
    * - A configuration write in mid-frame
      - It takes effect in the cycle in which the core executes it, as given
-       under Access timing in the core. ``INT_ENABLE`` changes ``irq`` within 4
-       ``pclk`` cycles. A DM start or an originate change acts at the next frame
-       strobe. None of them disturbs the frame in progress otherwise.
+       under Access timing in the core, and does not disturb the frame in
+       progress. ``INT_ENABLE`` changes ``irq`` within 4 ``pclk`` cycles. A DM
+       start or an originate change acts at the frame strobe given there, so
+       one executed two or one cycles before a frame strobe acts only at the
+       strobe after it. For example, with ``DM_CONTROL`` at its reset value,
+       word 478 on ``pl_`` in cycle X and its strobe in X+2, a write of
+       0x00FF_00FF executed in X leaves that strobe in return mode, sending
+       the received DM bits on ``bwd_dmp`` and ``bwd_dmt``, and the toggle
+       comes one frame later.
    * - A DM start while a measurement runs
-     - At the next strobe the bit toggles again and the count restarts from 0.
-       The echo of the earlier toggle does not end the measurement, because
-       only a change of the received bit to the new value is an echo
-       (specification, Delay measurement).
+     - At the frame strobe that takes the start the bit toggles again and the
+       count restarts from 0. The echo of the earlier toggle does not end the
+       measurement, because only a change of the received bit to the new value
+       is an echo (specification, Delay measurement).
    * - Any access while the core is in reset, or before ``core_ready`` has
        returned
      - Answered at once with ``apb_pslverr = 1`` and ``apb_prdata = 0``, no

@@ -237,7 +237,8 @@ OOF
   A good frame start returns to SYNC. The fifth consecutive missed frame start,
   counting the one that entered OOF, is loss of frame. The aligner enters HUNT,
   and ``pl_lock`` is 0 from that word on (the word is not marked with
-  ``pl_sof``).
+  ``pl_sof``). The window of that word is not searched, and HUNT starts with
+  the next valid window.
 
 Every missed frame start in SYNC or OOF counts one in ``FAS_ERR``. Entering OOF
 from SYNC counts one in ``OOF_EVENTS``, and loss of frame counts one in
@@ -274,9 +275,10 @@ mismatch is an MFAS error of that slice and counts one in its ``MFAS_ERR``.
 After 5 consecutive mismatches the slice re-learns. Its expected MFAS takes the
 received value of that (fifth) frame, and the slice gets a resync, which clears
 its BIP-8 parity history, its defects, any running delay measurement and its
-history primed flag. From the fifth mismatch until the next frame that matches,
-the slice is in re-learn, and its backward BDI is 1. Loss of frame, rehunt and
-the core reset end re-learn at once.
+history primed flag. The resync acts at word 0 of the re-learn frame, ahead of
+that word's checks, so its SM BIP-8 is not checked. From the fifth mismatch
+until the next frame that matches, the slice is in re-learn, and its backward
+BDI is 1. Loss of frame, rehunt and the core reset end re-learn at once.
 
 In revision 2 each slice's re-learn state can be read in ``STATUS``, and every
 entry into re-learn sets the slice's bit in ``INT_STATUS``. A slice that is
@@ -377,7 +379,10 @@ slice's resync.
      - set after 3 consecutive frames, cleared after 3 without
 
 Every change of a defect of a slice, a clear at loss of frame included, sets
-that slice's defect-change interrupt bit.
+that slice's defect-change interrupt bit. Every defect, dBDI SM and dIAE
+included, takes its frame's sample in the cycle in which ``pl_`` carries
+word 478. ``DEFECTS`` reads the new value from the next cycle, and the
+defect-change bit is set at the end of that cycle.
 
 Loss of frame clears the defects at the end of the cycle before ``pl_lock``
 falls, so ``DEFECTS`` reads 0 from the first cycle with ``pl_lock = 0``. If
@@ -440,11 +445,13 @@ Return mode (originate = 0, the reset state)
   byte 2). This is how the far end's measurement is looped back.
 
 Originate mode (originate = 1)
-  The DM bit sent is our own bit ``dm_tx``, 0 after reset. A start request
-  waits for the next frame strobe of a locked frame. In that strobe ``dm_tx``
-  inverts, the count clears and the measurement runs. At each later strobe the
-  count increments by 1. The measurement stops at the echo, the first strobe
-  whose frame's received DM bit equals ``dm_tx`` and differs from the previous
+  The DM bit sent is our own bit ``dm_tx``, 0 after reset. The monitors take
+  ``DM_CONTROL`` with the frame's check, two cycles before its strobe, so a
+  start request waits for the next check of a locked frame (the interface
+  document gives the cycle). In that frame's strobe ``dm_tx`` inverts, the
+  count clears and the measurement runs. At each later strobe the count
+  increments by 1. The measurement stops at the echo, the first strobe whose
+  frame's received DM bit equals ``dm_tx`` and differs from the previous
   frame's received DM bit, with DELAY = count, the done flag set and the
   DM-done interrupt.
 
@@ -476,7 +483,8 @@ so its strobe counts 4 and stops, and ``DM_PATH`` reads delay 4 with done = 1.
 
 Writing start clears the done flag. A start in return mode is dropped at the
 next strobe. Loss of frame, the slice's resync, and clearing the originate bit
-abort a running measurement without setting done. A loss of frame that follows
+abort a running measurement without setting done. Loss of frame and the slice's
+resync also drop a start that is still waiting. A loss of frame that follows
 word 478 at once aborts in that frame's strobe, so an echo in that frame does
 not complete the measurement. The delay field holds the last completed
 measurement and is meaningful only while done = 1.
@@ -534,11 +542,15 @@ Primed flag
 
 The macros hold random data at power-up and stale data after a reset, a scan
 shift or a re-lock. Each slice therefore has a primed flag, cleared by reset,
-loss of frame, rehunt and the slice's resync. After lock, the first frame with
-MFAS 0 starts a priming multiframe, and primed is set as word 955 of the frame
-with MFAS 255 of that multiframe leaves the tag stage (the cycle in which
-``pl_`` carries it), unless lock was lost on the way. While primed is clear the
-history is written, but the change maps and TTI counters are left alone.
+loss of frame, rehunt and the slice's resync. The first locked frame with
+MFAS 0 after the lock or after the slice's resync, the confirming or re-learn
+frame included, starts a priming multiframe. Primed is set as word 955 of the
+frame with MFAS 255 of that multiframe leaves the tag stage (the cycle in
+which ``pl_`` carries it), unless lock was lost on the way. While primed is
+clear the history is written, but the change maps and TTI counters are left
+alone.
+The history handles every word that leaves ``pl_`` with ``pl_lock = 1``, the
+compare of an overhead word and the end of a multiframe included.
 
 Change maps
 -----------
@@ -727,7 +739,9 @@ high. The synchronized core reset rises after the second edge that samples
 ``core_rst_n`` low, because only the second flop of ``reset_sync`` drives the
 reset net, so the registers are cleared at the third such edge and the ``pl_``
 and ``bwd_`` outputs are 0 from then on. The reset ends after edge E+1. The cycle from E+1 to E+2 is the first cycle after the
-reset, and an ``rx_`` word presented in it is the first one accepted. A
+reset, and an ``rx_`` word presented in it is the first one accepted. The
+first window after the reset is searched, with the word that stage 1 took at
+edge E (``rx_data`` of the cycle that ends with that edge) in its older half. A
 ``core_rst_n`` pulse that spans no rising edge of ``clk_core`` has no effect.
 The pclk domain works the same way with ``presetn`` and ``pclk``.
 
