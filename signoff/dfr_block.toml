@@ -128,3 +128,12 @@ fails = "bench"
 top = "history_window_tb"
 files = ["tests/benches/history_window_tb.sv"]
 plusargs = []
+
+# Delay measurement against a restart and a far end that already sends the new
+# bit, and a rehunt whose loss of frame meets the row 2 check: a count that
+# stops on the level of the received bit, or a last locked word that loses its
+# TCM counts and defect samples, shows only there
+[[extra_bench]]
+top = "monitor_rules_tb"
+files = ["tests/benches/monitor_rules_tb.sv"]
+plusargs = ["+test=restart", "+test=constant", "+test=rehunt"]
