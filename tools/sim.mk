@@ -57,6 +57,30 @@ bench-tcm-selftest:
 	grep -l "^BENCH FAIL" $(BENCH_TCM_DIR)/bad-level/*.log
 	echo "bench-tcm-selftest: both faulty inputs fail as they should"
 
+# The monitor rules bench at 2, 1 and 0 TCM levels, one run a test. The bench takes its level
+# from ID, so each setting runs on a copy of dfr_top.sv with that default.
+MONITOR_RULES_DIR := $(BUILD_DIR)/monitor-rules
+MONITOR_RULES_BENCH := tests/benches/monitor_rules_tb.sv
+MONITOR_RULES_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
+
+.PHONY: monitor-rules
+monitor-rules: $(foreach level,2 1 0,$(MONITOR_RULES_DIR)/tcm$(level)/summary.txt)
+	@cat $^
+
+$(MONITOR_RULES_DIR)/tcm%/summary.txt: $(MONITOR_RULES_BENCH) $(DESIGN_FILE) $(RTL_FILES) $(SIM_MODELS) scripts/tcm_variant.py
+	python3 scripts/tcm_variant.py --levels $* --out $(@D)
+	cd $(@D) && failed=0; for test in restart constant rehunt; do \
+	  $(SIMULATOR) sim --top monitor_rules_tb --seed 1 --threads 1 $(SIM_DEFINES) $(abspath $(MONITOR_RULES_BENCH)) \
+	    -f sources.f $(abspath $(SIM_MODELS)) +test=$$test +period_ns=$(MONITOR_RULES_PERIOD) > $$test.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$test.log)" = "BENCH PASS" ]; then \
+	    echo "$$test at TCM_LEVELS = $*: BENCH PASS"; \
+	  else \
+	    echo "$$test at TCM_LEVELS = $*: FAILED, exit $$status, $$(grep -m 1 '^error' $$test.log || tail -n 1 $$test.log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done > summary.tmp; cat summary.tmp; [ $$failed -eq 0 ]
+	mv $(@D)/summary.tmp $@
+
 # The counter testbench, also built with Verilator by the Makefile's counters target
 COUNTER_SIM_DIR := $(BUILD_DIR)/counters/sim
 
