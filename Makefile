@@ -147,9 +147,9 @@ early-placed: $(LAYOUT_DIR)/place.done
 
 # The derivative's share: its design, bench and constraints, its gate
 # activity and four-state checks, and its flow through placement
-CI_M8 = xcheck gate-activity function-checks ci-flow early-placed
+CI_M8 = xcheck gate-activity monitor-rules function-checks ci-flow early-placed
 
-ci: test xcheck bench-tcm counters counters-sim gate-activity function-checks ci-flow equiv-placed early-placed
+ci: test xcheck bench-tcm monitor-rules counters counters-sim gate-activity function-checks ci-flow equiv-placed early-placed
 	$(MAKE) --no-print-directory VARIANT=m8 CI_FUNCTION_CHECKS=lock,design,bench $(CI_M8)
 
 # Own checks on the final layout: what sign-off does not measure

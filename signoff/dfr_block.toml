@@ -116,6 +116,23 @@ fails = "bench"
 patch = "tests/faults/force_bdi_outside_strobe.patch"
 fails = "bench"
 
+# Deliberate faults of the monitor rules, each caught by the monitor rules
+# bench in the simulator at two, one and no TCM levels
+[[fault]]
+patch = "tests/faults/dm_stop_on_level.patch"
+command = "make monitor-rules"
+says = "FAILED"
+
+[[fault]]
+patch = "tests/faults/tcm_check_on_results_strobe.patch"
+command = "make monitor-rules"
+says = "FAILED"
+
+[[fault]]
+patch = "tests/faults/filter_clear_wins.patch"
+command = "make monitor-rules"
+says = "FAILED"
+
 # Deliberate fault of the counter clock gate, caught by the bench
 [[fault]]
 patch = "tests/faults/counter_gate_no_follow.patch"
