@@ -37,6 +37,12 @@ export CTS_GROUP_TOLERANCE = 8
 export CTS_GROUP_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CTS_GROUP_INSERTION_LIMIT = 350
 
+# A clock gate whose registers' mean arrival lies this far after the nominal
+# arrival (ps) once the schedule is in is hung on an earlier level of the
+# tree: twice the groups' tolerance, since the gated branches that reached
+# past the insertion limit lay 27 ps after it.
+export CTS_GATE_LATE = 16
+
 # spare cells
 # spare_cells.tcl puts a cluster at the centre of each of 8 x 5 tiles of the
 # band and on the 10 tile corners nearest the CSR and APB bridge region, on free

@@ -432,6 +432,69 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$moved == 0} break
 }
 
+# Late gated branches
+# The tree builder hangs a clock gate on the level where its registers would
+# sit and builds the gate's own branch of two levels below it, so a gate's
+# registers can land a level later than the rest, and the schedule's buffers
+# then load the levels above. Once the schedule is in, a gate whose registers'
+# mean arrival lies more than CTS_GATE_LATE after the nominal arrival has its
+# clock pin moved to the ungated tap that brings them back to the nominal, by
+# the same prediction as the groups. One pass only, since every move loads a
+# tap that other sinks share. Macro gates belong to the macro schedule.
+set gate_late $::env(CTS_GATE_LATE)
+set nominal [nominal_arrival]
+set late_gates {}
+foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+  set gate_clock [get_pins -of_objects $gate -filter "direction == input && name == CLK"]
+  if {[get_full_name $gate_clock] in $::macro_gate_pins} continue
+  set gated [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -endpoints_only]
+  if {[llength $gated] == 0} continue
+  if {[mean_arrival $gated] - $nominal > $gate_late} { lappend late_gates [list $gate_clock $gated] }
+}
+foreach entry $late_gates {
+  lassign $entry gate_clock gated
+  set name [get_full_name [get_cells -of_objects $gate_clock]]
+  lassign [[$block findITerm [get_full_name $gate_clock]] getAvgXY] found x y
+  set branch [expr {[mean_arrival $gated] - [get_property $gate_clock arrival_max_rise]}]
+  set per_micron 0.3
+  set current [get_full_name [get_nets -of_objects $gate_clock]]
+  set tried [list $current]
+  set best [list $current [expr {[mean_arrival $gated] - $nominal}]]
+  puts [format "Clock tree: gate %s registers %+.1f against the nominal arrival" $name [lindex $best 1]]
+  for {set try 1} {$try <= 6} {incr try} {
+    set choice {}
+    foreach tap [ungated_taps $root_pin] {
+      lassign $tap net arrival tap_x tap_y
+      if {$net in $tried} continue
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      set predicted [expr {$arrival + $per_micron * $distance + $branch}]
+      if {$choice eq "" || abs($predicted - $nominal) < abs([lindex $choice 1] - $nominal)} {
+        set choice [list $net $predicted $arrival $distance]
+      }
+    }
+    if {$choice eq ""} break
+    lassign $choice net predicted arrival distance
+    lappend tried $net
+    global_route -start_incremental
+    disconnect_pin [get_nets -of_objects $gate_clock] $gate_clock
+    connect_pin [get_nets $net] $gate_clock
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set error [expr {[mean_arrival $gated] - $nominal}]
+    puts [format "Clock tree: gate %s from %s, registers %+.1f" $name $net $error]
+    if {abs($error) < abs([lindex $best 1])} { set best [list $net $error] }
+    if {abs($error) <= $group_tolerance} break
+    set branch [expr {[mean_arrival $gated] - $arrival - $per_micron * $distance}]
+  }
+  if {[get_full_name [get_nets -of_objects $gate_clock]] ne [lindex $best 0]} {
+    global_route -start_incremental
+    disconnect_pin [get_nets -of_objects $gate_clock] $gate_clock
+    connect_pin [get_nets [lindex $best 0]] $gate_clock
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+}
+
 set nominal [nominal_arrival]
 set group_report [open $::env(REPORTS_DIR)/register_clock.rpt w]
 puts $group_report [format "nominal_ps %.1f" $nominal]
