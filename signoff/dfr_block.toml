@@ -146,11 +146,14 @@ top = "history_window_tb"
 files = ["tests/benches/history_window_tb.sv"]
 plusargs = []
 
-# Delay measurement against a restart and a far end that already sends the new
-# bit, and a rehunt whose loss of frame meets the row 2 check: a count that
-# stops on the level of the received bit, or a last locked word that loses its
-# TCM counts and defect samples, shows only there
+# Delay measurement against a restart, a far end that already sends the new
+# bit, and echoes that come after a measurement has completed or was aborted,
+# a rehunt whose loss of frame meets the row 2 check, and a core reset in the
+# middle of a defect's persistence count: a count that stops on the level of
+# the received bit or goes on after it ended, a last locked word that loses its
+# TCM counts and defect samples, or a persistence count that outlives the
+# reset, shows only there
 [[extra_bench]]
 top = "monitor_rules_tb"
 files = ["tests/benches/monitor_rules_tb.sv"]
-plusargs = ["+test=restart", "+test=constant", "+test=rehunt"]
+plusargs = ["+test=restart", "+test=constant", "+test=rehunt", "+test=after_done", "+test=core_reset"]

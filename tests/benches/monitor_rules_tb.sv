@@ -1,4 +1,5 @@
-// Delay measurement against a restart and a constant far end, and the last locked row 2 word at a rehunt.
+// Delay measurement against a restart, a constant far end and late echoes, the last locked row 2 word
+// at a rehunt, and defect persistence across a core reset.
 `timescale 1ns/1ps
 
 module monitor_rules_tb;
@@ -137,17 +138,23 @@ module monitor_rules_tb;
   end
 
   // far end and impairments
-  // Slice 0 measures the path delay and slice 1 the delay of TCM level 0. The far end sends
-  // back every DM bit LOOP_FRAMES frames after the strobe that sent it, or a constant 1.
+  // The far end sends back every DM bit LOOP_FRAMES frames after the strobe that sent it, or a
+  // constant 1. In frame inverted_echo_frame it sends back every bit inverted.
   int          tcm_levels = 0;
   bit          far_end_constant = 1'b0;
   logic [11:0] dm_sent [LOOP_FRAMES] = '{default: '0};
+  int          inverted_echo_frame = -1;
   int          impaired_frame = -1;
+  int          defect_from_frame = -1;
+  logic [2:0]  defect_tcm_stat = 3'b000;
 
-  function automatic logic [7:0] dm_byte(int slice);
+  function automatic logic [7:0] dm_byte(int slice, int frame);
     logic [11:0] echo;
     logic [7:0] value;
     echo = far_end_constant ? '1 : dm_sent[LOOP_FRAMES - 1];
+    if (frame == inverted_echo_frame) begin
+      echo = ~echo;
+    end
     value = '0;
     value[1] = echo[slice];
     for (int level = 0; level < tcm_levels; level++) begin
@@ -159,10 +166,19 @@ module monitor_rules_tb;
   // Frame impaired_frame is the third with path AIS (STAT 111) in slice 0 and with open
   // connections (STAT 000) on every TCM level of slice 1. Its row 2 word gives each path and
   // TCM counter of the two slices something to count, so a word that is dropped shows.
+  // From defect_from_frame on, every slice sends path STAT 111 and defect_tcm_stat on every
+  // TCM level.
   function automatic logic [7:0] row2_byte(int slice, int lane, int frame);
     bit counted;
     bit defect_frame;
     int level;
+    if (defect_from_frame >= 0 && frame >= defect_from_frame) begin
+      case (lane)
+        5, 8: return {5'b00000, defect_tcm_stat};
+        11: return 8'h07;
+        default: return 8'h00;
+      endcase
+    end
     counted = frame == impaired_frame;
     defect_frame = frame >= impaired_frame - 2 && frame <= impaired_frame;
     level = (lane < 6) ? 1 : 0;
@@ -195,7 +211,7 @@ module monitor_rules_tb;
         if (lane == 6) return mfas;
       end
       1: begin
-        if (lane == 2) return dm_byte(slice);
+        if (lane == 2) return dm_byte(slice, frame);
       end
       2: begin
         return row2_byte(slice, lane, frame);
@@ -234,6 +250,7 @@ module monitor_rules_tb;
 
   int           pl_position = -1;
   longint       row2_cycle = -1;
+  int           locked_checks = 0;
   longint       lock_fall_cycle = -1;
   logic         lock_last = 1'b0;
   int           frame_strobes = 0;
@@ -253,6 +270,7 @@ module monitor_rules_tb;
       end
       if (pl_position == ROW2_WORD) begin
         row2_cycle = cycle;
+        locked_checks++;
       end
     end
     if (lock_last && !pl_lock) begin
@@ -479,6 +497,66 @@ module monitor_rules_tb;
     end
   endtask
 
+  // every slice's path and TCM levels
+  logic [31:0] every_originate;
+
+  task automatic expect_every_measurement(input logic [31:0] expected, input string when);
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_register(slice_register(slice, DM_PATH), expected, $sformatf("DM_PATH of slice %0d %s", slice, when));
+      for (int level = 0; level < tcm_levels; level++) begin
+        expect_register(slice_register(slice, DM_TCM0 + 12'(4 * level)), expected,
+                        $sformatf("DM_TCM of slice %0d, level %0d, %s", slice, level, when));
+      end
+    end
+  endtask
+
+  task automatic expect_every_sent(input logic bit_value, input string frame);
+    logic [11:0] sent;
+    sent = {bwd_dmt, bwd_dmp} & every_originate[11:0];
+    if (sent !== (bit_value ? every_originate[11:0] : 12'h000)) begin
+      fail($sformatf("strobe of %s sends DM bits 0x%03h, expected every one %b", frame, sent, bit_value));
+    end
+  endtask
+
+  // Every measurement completes after LOOP_FRAMES. The far end then inverts one frame's echo,
+  // so the received bit leaves dm_tx and comes back, which must neither complete a measurement
+  // again nor set its interrupt. A second start is aborted by clearing originate before its
+  // echo, and setting originate again must not let a later echo complete it either.
+  task automatic test_after_done();
+    int first;
+    apb_write(INT_STATUS, 32'h00FF_FFFF);
+    write_at_word(DM_CONTROL, every_originate | every_originate << 16, 200);
+    first = frame_strobes + 1;
+    wait (frame_strobes == first);
+    expect_every_sent(1'b1, "f");
+    wait (frame_strobes == first + LOOP_FRAMES);
+    wait (pl_position == ROW2_WORD + 40);
+    expect_every_measurement(32'h8000_0000 | LOOP_FRAMES, "after the echo");
+    expect_register(INT_STATUS, 32'h0000_F000, "INT_STATUS after the echo");
+    apb_write(INT_STATUS, 32'h0000_F000);
+    expect_register(INT_STATUS, 32'h0, "INT_STATUS after its DM-done bits are cleared");
+
+    // echo inverted for one frame
+    inverted_echo_frame = stream_frame + 1;
+    wait (stream_frame == inverted_echo_frame + 2);
+    wait (pl_position == ROW2_WORD + 40);
+    expect_every_measurement(32'h8000_0000 | LOOP_FRAMES, "after an inverted echo");
+    expect_register(INT_STATUS, 32'h0, "INT_STATUS after an inverted echo");
+
+    // start, then return mode before the echo
+    write_at_word(DM_CONTROL, every_originate | every_originate << 16, 200);
+    first = frame_strobes + 1;
+    wait (frame_strobes == first);
+    expect_every_sent(1'b0, "f'");
+    write_at_word(DM_CONTROL, 32'h0, 200);
+    wait (frame_strobes == first + LOOP_FRAMES + 1);
+    write_at_word(DM_CONTROL, every_originate, 200);
+    wait (frame_strobes == first + 2 * LOOP_FRAMES + 3);
+    wait (pl_position == ROW2_WORD + 40);
+    expect_every_measurement(LOOP_FRAMES, "after an aborted measurement");
+    expect_register(INT_STATUS, 32'h0, "INT_STATUS after an aborted measurement");
+  endtask
+
   // rehunt
   // The access is steered to X = P - rehunt_lead, P being the cycle in which pl_ carries
   // word 478 of impaired_frame. Once the pclk edge that samples the access phase is known
@@ -555,6 +633,62 @@ module monitor_rules_tb;
     end
   endtask
 
+  // core reset
+  task automatic expect_defects_after_check(input logic [31:0] expected, input string when);
+    wait (pl_position == ROW2_WORD + 40);
+    expect_register(DEFECTS, expected, {"DEFECTS after ", when});
+  endtask
+
+  // Two frames with the defect condition, a core reset before the third, and a new lock. The
+  // reset clears the persistence count, so the defects set only at the third frame after the
+  // lock. The first trial sets dLTC on every TCM level and the second dMS, both times with
+  // dMS of every path. Before the second reset the first trial's defects still read 1,
+  // because dLTC clears only after three frames without it.
+  task automatic test_core_reset();
+    logic [2:0] stats [2] = '{3'b000, 3'b110};
+    logic [7:0] slice_defects;
+    logic [31:0] every_defect;
+    int checks;
+    slice_defects = 8'h08;
+    for (int level = 0; level < tcm_levels; level++) begin
+      slice_defects[5 + 2 * level] = 1'b1;
+    end
+    every_defect = {4{slice_defects}};
+
+    foreach (stats[trial]) begin
+      wait (pl_position == ROW2_WORD + 40);
+      defect_tcm_stat = stats[trial];
+      if (defect_from_frame < 0) begin
+        defect_from_frame = stream_frame + 1;
+      end
+
+      // two frames, then the reset
+      checks = locked_checks;
+      for (int frame = 1; frame <= 2; frame++) begin
+        wait (locked_checks == checks + frame);
+        expect_defects_after_check(trial == 0 ? 32'h0 : every_defect,
+                                   $sformatf("defect frame %0d of trial %0d, before the reset", frame, trial));
+      end
+      @(negedge clk_core);
+      core_rst_n = 1'b0;
+      repeat (100) @(negedge clk_core);
+      if (pl_lock || locked_checks != checks + 2) begin
+        fail($sformatf("core reset of trial %0d: pl_lock %b after %0d defect frames, expected 0 after 2",
+                       trial, pl_lock, locked_checks - checks));
+      end
+      core_rst_n = 1'b1;
+
+      // lock again
+      wait (pl_lock);
+      checks = locked_checks;
+      for (int frame = 1; frame <= 3; frame++) begin
+        wait (locked_checks == checks + frame);
+        expect_defects_after_check(frame == 3 ? every_defect : 32'h0,
+                                   $sformatf("defect frame %0d of trial %0d after the lock", frame, trial));
+      end
+    end
+  endtask
+
   // test sequence
   logic [31:0] data;
   string test_name;
@@ -580,6 +714,7 @@ module monitor_rules_tb;
     end
     // path of slice 0, and TCM level 0 of slice 1
     originate = (tcm_levels > 0) ? 32'h0000_0021 : 32'h0000_0001;
+    every_originate = (32'h1 << (4 * (tcm_levels + 1))) - 1;
 
     // lock
     @(negedge clk_core);
@@ -597,7 +732,10 @@ module monitor_rules_tb;
       "restart": test_restart();
       "constant": test_constant();
       "rehunt": test_rehunt();
-      default: fail($sformatf("no test named '%s' (+test=restart, constant or rehunt)", test_name));
+      "after_done": test_after_done();
+      "core_reset": test_core_reset();
+      default: fail($sformatf("no test named '%s' (+test=restart, constant, rehunt, after_done or core_reset)",
+                              test_name));
     endcase
 
     finish_run();
