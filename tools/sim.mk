@@ -69,7 +69,7 @@ monitor-rules: $(foreach level,2 1 0,$(MONITOR_RULES_DIR)/tcm$(level)/summary.tx
 
 $(MONITOR_RULES_DIR)/tcm%/summary.txt: $(MONITOR_RULES_BENCH) $(DESIGN_FILE) $(RTL_FILES) $(SIM_MODELS) scripts/tcm_variant.py
 	python3 scripts/tcm_variant.py --levels $* --out $(@D)
-	cd $(@D) && failed=0; for test in restart constant rehunt; do \
+	cd $(@D) && failed=0; for test in restart constant rehunt after_done core_reset; do \
 	  $(SIMULATOR) sim --top monitor_rules_tb --seed 1 --threads 1 $(SIM_DEFINES) $(abspath $(MONITOR_RULES_BENCH)) \
 	    -f sources.f $(abspath $(SIM_MODELS)) +test=$$test +period_ns=$(MONITOR_RULES_PERIOD) > $$test.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$test.log)" = "BENCH PASS" ]; then \
