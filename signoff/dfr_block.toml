@@ -117,21 +117,22 @@ patch = "tests/faults/force_bdi_outside_strobe.patch"
 fails = "bench"
 
 # Deliberate faults of the monitor rules, each caught by the monitor rules
-# bench in the simulator at two, one and no TCM levels
+# bench in the simulator at two, one and no TCM levels. The target's echoed
+# recipe holds the word FAILED, so each names the bench's own error line.
 [[fault]]
 patch = "tests/faults/dm_stop_on_level.patch"
 command = "make monitor-rules"
-says = "FAILED"
+says = "error: DM_PATH of slice 0 after the strobe"
 
 [[fault]]
 patch = "tests/faults/tcm_check_on_results_strobe.patch"
 command = "make monitor-rules"
-says = "FAILED"
+says = "error: INT_STATUS after a rehunt at P-3"
 
 [[fault]]
 patch = "tests/faults/filter_clear_wins.patch"
 command = "make monitor-rules"
-says = "FAILED"
+says = "error: INT_STATUS after a rehunt at P-3"
 
 # Deliberate fault of the counter clock gate, caught by the bench
 [[fault]]
