@@ -13,6 +13,19 @@ connect it. Ports, budgets and registers are in the interface document
 Releases
 ========
 
+The current layouts of both products (run route-15, commit 01f7d5a) carry two
+mends of the slice monitors (commit 9cc155a). A delay measurement ends only
+where the received DM bit changes to the bit sent (specification, section
+Delay measurement), and the last row 2 word that leaves with ``pl_lock = 1``
+before a loss of frame or a rehunt keeps its checks, counts and defect
+samples (section Slice monitors). Function, registers and ``ID``
+(``0x0DF4_0203``) are otherwise release 4.0's, and outline, pins and pin order
+are unchanged. The clock arrival, port margins, hold buffers, scan chains and
+spare cells in these notes are route-15's. For the chip they differ from
+route-12 (release 4.0) and route-14 (release 5.0) in the clock arrival at the
+ports, the port margins and the scan chain lengths. The IR drop, power and
+view check figures below were measured on route-12 and route-14.
+
 Release 5.0 adds the eight-macro derivative beside release 4.0, for a chip
 whose memory set has the single-port 256-word, 256-bit macro
 (``fakeram7_256x256``) and not the 256 x 128 one. It drops into the same slot:
@@ -29,9 +42,8 @@ its hand-off carries an SDC per mode for each. Function, registers and
 apart only by the release. Its outline, pins and pin order are exactly those
 of release 1.0 (frozen check), and its port budgets are the same picoseconds
 at both periods, because the neighbors' wires do not shorten with the clock.
-It is a new layout, so its masks, clock arrival and port margins are its own,
-and the figures in these notes come from it (run route-12). Its scan chains
-have release 3.0's lengths.
+It is a new layout (run route-12), so its masks, clock arrival and port
+margins are its own, and its scan chains have release 3.0's lengths.
 
 Release 3.0 is revision 3 (``CONTROL.force_bdi``, ``ID`` ``0x0DF4_0203``)
 rebuilt from its RTL with less power: the history macros and the slice
@@ -94,11 +106,12 @@ The band holds 50 clusters of spare cells (``doc/spare_cells.png``): 200
 AO21, 200 NOR2, 100 each of AO22, NAND2, INV and BUFx2, 50 scan flops and 100
 tie cells, named ``spare_*``. Their inputs are tied low and their outputs
 open, so they do nothing until a fix connects them in metal. The spare flops
-are clocked by the core tree and stay off the scan chains. In release 4.0
-every register of the band has a spare of every kind within 20.2 um, and
-spares for a change the size of revision 2 within 54.4 um (specification,
-section Spare cells). Release 2.1 used 51 spares of the release 2.0 layout
-(``doc/spares_revision3.png``); releases 3.0 and 4.0 have all 950 free.
+are clocked by the core tree and stay off the scan chains. In release 4.0's
+block (route-15) every register of the band has a spare of every kind within
+19.6 um, and spares for a change the size of revision 2 within 52.5 um
+(specification, section Spare cells). Release 2.1 used 51 spares of the
+release 2.0 layout (``doc/spares_revision3.png``); releases 3.0 and 4.0 have
+all 950 free.
 
 Clocks
 ======
@@ -140,7 +153,7 @@ The port budgets count from the mean clock arrival at the block's registers, so
 the chip balances its neighbors to the arrival at our ``clk_core`` pin plus the
 figures below. Arrival is the insertion delay from the pin to the register's
 clock pin, midway between the early and late arrival with the 5% derate. The
-figures come from the routed layout of run route-12 with its extracted
+figures come from the routed layout of run route-15 with its extracted
 parasitics (``make port-report``), one corner per session.
 
 .. list-table::
@@ -152,24 +165,24 @@ parasitics (``make port-report``), one corner per session.
      - TT
      - FF
    * - ``clk_core``, every register
-     - 296.1
-     - 226.4
-     - 188.8
-   * - ``clk_core``, the 2,239 port registers
-     - 295.1
-     - 225.5
-     - 187.8
+     - 295.8
+     - 224.4
+     - 185.1
+   * - ``clk_core``, the 2,238 port registers
+     - 295.0
+     - 224.5
+     - 185.8
    * - ``clk_core`` port registers, earliest to latest
-     - 284.3 to 306.4
-     - 217.3 to 236.5
-     - 180.9 to 199.1
+     - 285.3 to 311.9
+     - 216.4 to 235.6
+     - 178.5 to 193.7
    * - ``pclk``, the 87 APB port registers
-     - 217.3
-     - 162.9
+     - 216.2
+     - 162.5
      - 133.1
 
 In shift mode ``scan_clk`` reaches the registers through the same tree after
-the clock muxes, at a mean of 477.9 ps (SS) and 287.9 ps (FF) over the 3,169
+the clock muxes, at a mean of 472.0 ps (SS) and 280.5 ps (FF) over the 3,221
 registers that the timer reaches. It does not time registers behind a clock
 gate whose test enable is held at 1, so those are left out of these two
 figures. Sign-off times them.
@@ -271,7 +284,7 @@ external delay of 0, the block's 10 ps hold uncertainty and the 5% derate. For
 an input it is how much earlier than the budget's minimum the neighbor's data
 may change. For an output it is the hold requirement that the neighbor's
 register may have beyond a minimum delay of 0. The figures come from run
-route-12 (``make port-report``). In shift mode every port is timed on
+route-15 (``make port-report``). In shift mode every port is timed on
 ``scan_clk`` at the 4 ns scan budget, and the timer leaves out the registers
 behind clock gates, as above.
 
@@ -285,62 +298,64 @@ behind clock gates, as above.
      - shift, SS
      - shift, FF
    * - ``rx_data``, ``rx_valid``
-     - 60.4
-     - 19.7
-     - 73.5
-     - 18.6
+     - 70.4
+     - 21.2
+     - 79.2
+     - 18.5
    * - ``thru_in``
-     - 66.5
-     - 20.4
-     - 55.1
-     - 10.8
+     - 74.6
+     - 21.2
+     - 63.2
+     - 8.1
    * - APB inputs
-     - 46.3
-     - 12.0
-     - 127.1
-     - 71.6
+     - 66.7
+     - 21.7
+     - 88.8
+     - 37.7
    * - ``scan_in``
-     - 26.8
-     - 18.0
-     - 59.0
-     - 22.4
-   * - ``pl_*``
-     - 117.7
-     - 45.6
-     - 120.4
-     - 51.7
-   * - ``thru_out``
-     - 140.7
-     - 77.2
-     - 131.0
-     - 74.8
-   * - ``bwd_*``
-     - 129.4
+     - 43.7
+     - 19.5
      - 54.0
-     - 119.6
-     - 51.6
+     - 11.2
+   * - ``pl_*``
+     - 117.5
+     - 50.3
+     - 108.5
+     - 51.9
+   * - ``thru_out``
+     - 131.9
+     - 74.0
+     - 122.9
+     - 75.7
+   * - ``bwd_*``
+     - 135.3
+     - 59.8
+     - 126.3
+     - 61.4
    * - APB outputs and ``irq``
-     - 142.2
-     - 68.3
-     - 129.6
-     - 47.9
+     - 118.7
+     - 62.6
+     - 121.4
+     - 59.8
    * - ``scan_out``
-     - 156.4
-     - 77.8
-     - 137.7
-     - 63.6
+     - 128.8
+     - 62.3
+     - 130.2
+     - 66.7
 
 Hold buffers
 ------------
 
-Hold buffers take 7.63% of the standard-cell area on run route-12, under the
-10% target: 9,228 buffers with 708.6 um2 of the 9,288.5 um2 of standard cells.
+Hold buffers take 7.94% of the standard-cell area on run route-15, under the
+10% target: 9,516 buffers with 742.4 um2 of the 9,350.6 um2 of standard cells.
 They are counted by instance in the final DEF. A hold buffer is a buffer that
 the hold repair inserted in the clock tree stage or in the ECO stage
-(instance names ``hold*``), or one of the ECO stage's delay buffers on the APB
-scan clock (``scan_clock_delay*``). The area of every standard cell counts,
-the 950 spare cells included, and fill, decap and tap cells aside
-(``scripts/cell_shares.py``). A spare is never counted as a hold buffer.
+(instance names ``hold*``), one of the ECO stage's delay buffers on the APB
+scan clock (``scan_clock_delay*``), or one of the capture step's delay
+buffers between the two clock trees (``capture_hold*``). The area of every
+standard cell counts, the 950 spare cells included, and fill, decap and tap
+cells aside (``scripts/cell_shares.py``). A spare is never counted as a hold
+buffer.
 
 Power
 -----
@@ -445,28 +460,30 @@ are not on the chains. The chain order comes with the stitched netlist.
    * - Chain
      - Flops
      - Data at ``scan_out``
-   * - 0, 3, 6, 9
-     - 803 each
+   * - 0 to 4, 6 to 10, 12, 13
+     - 807 each
      - inverted
-   * - 1, 2, 4, 5, 7, 8, 10 to 14
-     - 804 each
+   * - 5, 11, 14
+     - 808 each
      - as shifted in
    * - 15 (APB domain)
      - 95
      - inverted
 
-Chain lengths are those of run route-12 (equal to route-10's), measured by the scan shift
+Chain lengths are those of run route-15, measured by the scan shift
 simulation of the routed netlist (``scripts/scan_shift_sim.py``), which pushes
-a pattern through every chain in 868 ``scan_clk`` cycles. The lengths follow
+a pattern through every chain in 872 ``scan_clk`` cycles. The lengths follow
 the stitching by location, so they move by a flop between layouts, and a
 chain of odd length inverts. In release 1.0 chains 8 and 14 held 804 flops
 and the others 803, and release 1.1 added four to chain 6 (807). Release 2.1
 stitches the ``force_bdi`` register into chain 7 as its 426th flop, so chain
 7 holds 804 flops and its data leaves ``scan_out[7]`` as shifted in, and
 patterns of release 2.0 for chain 7 do not fit 2.1. Release 3.0 is stitched
-anew, so patterns of earlier releases do not fit it. Its spare flops are on
-no chain until a fix uses one. Every clock gate, the new macro and counter
-gates included, is open in shift mode.
+anew, so patterns of earlier releases do not fit it. Releases 3.0 and 4.0
+held 803 or 804 flops a chain on ``clk_core``. The monitor mends add 52 flops,
+and route-15 is stitched anew, so patterns of release 4.0's layout do not fit
+it. The spare flops are on no chain until a fix uses one. Every clock gate,
+the new macro and counter gates included, is open in shift mode.
 
 A test runs in this order:
 
@@ -475,9 +492,9 @@ A test runs in this order:
    ``core_rst_n`` and ``presetn`` at 1 through shift and capture, because they
    still reach the reset synchronizers' first stages, which are timed
    against ``scan_clk`` without a hold check.
-2. Set ``scan_en = 1`` and shift for the longest chain, 804 ``scan_clk``
-   cycles in releases 3.0 and 4.0, with ``scan_in`` driven and ``scan_out`` sampled
-   within the 4 ns budgets on ``scan_clk``.
+2. Set ``scan_en = 1`` and shift for the longest chain, 808 ``scan_clk``
+   cycles on route-15 in both products, with ``scan_in`` driven and ``scan_out``
+   sampled within the 4 ns budgets on ``scan_clk``.
 3. Set ``scan_en = 0`` a full ``scan_clk`` period ahead of the capture pulse,
    pulse ``scan_clk`` once, and set ``scan_en = 1`` a full period after it,
    then shift again to unload. Capture is timed at ``scan_clk``'s 10 ns at
@@ -540,7 +557,7 @@ The derivative is built with ``make m8-views``; its hand-off views land in
 per mode at 800 ps (``dfr_top_func_1g25.sdc``, ``dfr_top_shift_1g25.sdc``,
 ``dfr_top_capture_1g25.sdc``).
 Everything in the sections above holds for it except the figures below, which
-come from its routed layout (run route-14, ``make m8-port-report``).
+come from its routed layout (run route-15, ``make m8-port-report``).
 
 .. list-table:: Mean clock arrival of the derivative (ps)
    :header-rows: 1
@@ -551,24 +568,24 @@ come from its routed layout (run route-14, ``make m8-port-report``).
      - TT
      - FF
    * - ``clk_core``, every register
-     - 287.7
-     - 219.4
-     - 182.5
-   * - ``clk_core``, the 2,237 port registers
-     - 285.3
-     - 218.0
-     - 181.8
+     - 304.5
+     - 231.1
+     - 191.2
+   * - ``clk_core``, the 2,239 port registers
+     - 303.4
+     - 230.9
+     - 191.4
    * - ``clk_core`` port registers, earliest to latest
-     - 278.2 to 302.2
-     - 212.7 to 229.0
-     - 177.0 to 192.2
+     - 293.1 to 315.2
+     - 223.8 to 238.3
+     - 186.1 to 198.4
    * - ``pclk``, the 87 APB port registers
-     - 226.8
-     - 170.7
-     - 139.6
+     - 227.9
+     - 171.2
+     - 140.0
 
-In shift mode ``scan_clk`` reaches the 3,177 registers that the timer sees at a
-mean of 473.6 ps (SS) and 280.8 ps (FF).
+In shift mode ``scan_clk`` reaches the 3,229 registers that the timer sees at a
+mean of 504.0 ps (SS) and 293.6 ps (FF).
 
 .. list-table:: Worst port slack of the derivative at 800 ps (ps, functional mode)
    :header-rows: 1
@@ -580,40 +597,42 @@ mean of 473.6 ps (SS) and 280.8 ps (FF).
      - setup FF
      - hold FF
    * - ``rx_`` inputs
-     - 105.8
-     - 74.7
-     - 248.3
-     - 22.1
+     - 123.4
+     - 59.8
+     - 258.6
+     - 15.5
    * - ``thru_in`` inputs
-     - 117.7
-     - 77.0
-     - 247.5
-     - 25.9
+     - 124.6
+     - 71.3
+     - 253.7
+     - 18.3
    * - ``pl_`` outputs
-     - 81.9
-     - 105.0
-     - 210.1
-     - 44.1
+     - 105.7
+     - 102.3
+     - 207.3
+     - 47.6
    * - ``thru_out`` outputs
-     - 144.0
-     - 136.2
-     - 225.9
-     - 76.7
+     - 105.0
+     - 137.0
+     - 185.2
+     - 79.7
    * - ``bwd_`` outputs
-     - 154.2
-     - 158.5
-     - 303.4
-     - 71.4
+     - 161.5
+     - 112.3
+     - 295.9
+     - 53.1
 
 The eight macros stand four in each bank, each 33.25 x 84 um, so the banks
 hold 22,344 um2 of macro where release 4.0 held 22,472 um2. The power grid
 and its pins are release 4.0's; the drop analysis takes 8 mW in each macro
 (64 mW in all) and gives 1.60% on ``VDD`` and 1.78% on ``VSS``. Power at the
 workload is 96.84 mW at 1.25 GHz (estimate on the macros). The chains have
-804 or 805 flops on ``clk_core`` (chains 5, 8, 11 and 14 have 805 and invert
+807 or 808 flops on ``clk_core`` (chains 0, 3, 6 and 9 have 807 and invert
 their data) and 95 on ``pclk`` (inverting); the chain order comes with the
-stitched netlist. The 950 spare cells are placed by the same plan, every kind
-within 19.2 um of every register.
+stitched netlist. Hold buffers take 9.64% of the standard-cell area (12,072
+buffers with 933.9 um2 of 9,686.3 um2), under the 10% target. The 950 spare
+cells are placed by the same plan, every kind within 19.5 um of every
+register and spares for a change the size of revision 2 within 56.8 um.
 
 Software sees one difference: a history capture issued while the macro that
 holds the row is busy with the other row's read-modify-write waits up to two
@@ -651,4 +670,5 @@ the source at commit baa3a82, and the clock gates at commit d0f9beb) have
 their reason in the power breakdown of release 2.1 (run power-01). Release
 4.0's one RTL change, the MFAS select tree of the FAS search (commit
 1717e49), has its reason in release 3.0's worst path timed at 800 ps (run
-grade-01).
+grade-01). The commit of the two monitor mends (9cc155a) states their
+reason, two monitor faults seen at the block's ports in simulation.
