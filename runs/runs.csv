@@ -94,3 +94,11 @@ ci-13,2026-12-22 5a3d8e0,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: 
 signoff-17,2026-12-22 259263b,signoff,73.0,0.0,6.3,,0,9295.9,66008,fresh clone with an empty build folder and HOME: layouts rebuilt from the RTL at fe01da6 then the three sign-off runs with --record by hand two at a time: SIGNOFF PASS dfr_1g25 dfr and dfr_m8_1g25 (30 checks each; capture timed at SS TT FF); figures here are release 4.0's at 1.25 GHz; derivative setup 39.0 hold 4.3 power 96.84 mW (runs/signoff-17.rst)
 views-10,2026-12-22 259263b,signoff,,,,,,,,check_views on release 4.0's views of signoff-17's clone by the Makefile's command line: VIEWS PASS (LEF 2341 pins; Liberty within 5.0 ps at SS TT FF; func shift and capture SDCs of both grades clean)
 ci-14,2026-12-22 fdb85f6,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 20 minutes
+monitor-01,2026-12-23 8dd62bd,bench,,,,,,,,monitor rules bench (restart constant rehunt after_done core_reset) fails on the RTL before the mends of 9cc155a and passes after at TCM_LEVELS 2 1 0 and in the derivative; three faults of the old rules; model tests (runs/monitor-01.rst)
+route-15,2026-12-23 01f7d5a,final,54.1,0.0,12.0,,,9350.6,66513,both layouts with the monitor mends and the step for late gated branches; flow figures of release 4.0's block; insertion 337.6 ps skew 35.3 ps hold buffers 7.94%; derivative setup 35.9 insertion 339.6 skew 28.9 hold buffers 9.64% (runs/route-15.rst)
+signoff-18,2026-12-23 01f7d5a,signoff,62.3,0.0,7.8,,0,9350.6,66513,fresh clone: dfr_1g25 and dfr_m8_1g25 failed only the faults check (three new fault entries expected a word the command echoes; fixed in 5a23ac4); dfr stopped; records not kept
+capture-02,2026-12-23 c3d9037,capture,,,,,,,,make capture-classes on signoff-18's corner parasitics: CAPTURE CLASSES PASS in both products; worst between the trees 24.3 ps (4.0) and 23.8 ps (derivative) at FF
+signoff-19,2026-12-23 c3d9037,signoff,62.3,0.0,7.8,,0,9350.6,66513,fresh clone with an empty build folder and HOME: SIGNOFF PASS dfr_1g25 and dfr_m8_1g25 (30 checks each; derivative setup 47.6 hold 5.0 power 97.63 mW); dfr (1.125 GHz) setup 151.2 power 94.72 mW and 0.785 of release 2.1's logic power; the dfr run was killed once for lack of memory and run again at 6475284 (runs/signoff-19.rst)
+ci-15,2026-12-23 c3d9037,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 20 minutes (with the monitor rules bench in both products)
+views-11,2026-12-23 6475284,signoff,,,,,,,,check_views on both products' views in the signoff-19 clone: VIEWS PASS (LEF 2341 pins; Liberty within 5.0 ps at SS TT FF; func shift and capture SDCs clean)
+release-6.0,2026-12-23 6475284,signoff,47.6,0.0,5.0,,0,9686.3,,signoff run signoff/dfr_m8_1g25.toml --release in the signoff-19 clone: SIGNOFF PASS (31 checks; record 17 of 17; nothing left unrun); release 4.0's block at both grades not run

@@ -1,20 +1,20 @@
 name,figure,value
 dfr,bench_cycles,12404
 dfr,bench_words_per_cycle,1
-dfr,cell_area_um2,9295.95
+dfr,cell_area_um2,9350.59
 dfr,core_area_um2,14495.3
 dfr,die_area_um2,43376.3
 dfr,excepted_endpoints,192
 dfr,exceptions,19
-dfr,hold_slack_ns,0.006285
-dfr,logic_power_to_release_2_1,0.781009
+dfr,hold_slack_ns,0.00779
+dfr,logic_power_to_release_2_1,0.784838
 dfr,max_delays_ns,0.888889
 dfr,period_ns,0.888889
-dfr,power_mw,94.5815
-dfr,setup_slack_ns,0.161879
-dfr,synth_cells,49459
-dfr,timed_endpoints,81378
-dfr,wire_length_um,816057
+dfr,power_mw,94.7203
+dfr,setup_slack_ns,0.151158
+dfr,synth_cells,49489
+dfr,timed_endpoints,81690
+dfr,wire_length_um,811166
 dfr_1g25,bench_cycles,12404
 dfr_1g25,bench_words_per_cycle,1
 dfr_1g25,cell_area_um2,9350.59
