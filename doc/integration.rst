@@ -24,7 +24,8 @@ are unchanged. The clock arrival, port margins, hold buffers, scan chains and
 spare cells in these notes are route-15's. For the chip they differ from
 route-12 (release 4.0) and route-14 (release 5.0) in the clock arrival at the
 ports, the port margins and the scan chain lengths. The IR drop, power and
-view check figures below were measured on route-12 and route-14.
+view check figures below are sign-off's on the same layouts (runs signoff-19
+and views-11).
 
 Release 5.0 adds the eight-macro derivative beside release 4.0, for a chip
 whose memory set has the single-port 256-word, 256-bit macro
@@ -368,16 +369,15 @@ The chip's M9 or bump grid should land on every strap.
 
 The block's share of the IR limit is 3% of the supply per rail, measured from
 those straps as ideal sources with 4 mW in each macro and the workload's
-activity. Sign-off measured 1.58% on ``VDD`` and 1.67% on ``VSS`` at 1.25 GHz
-and 1.43% and 1.50% at 1.125 GHz on run route-12 (runs power-02 and
-signoff-14). Because the drops of the levels add, the chip's own grid
+activity. Sign-off measured 1.64% on ``VDD`` and 1.77% on ``VSS`` at 1.25 GHz
+and 1.48% and 1.59% at 1.125 GHz (run signoff-19). Because the drops of the levels add, the chip's own grid
 drop up to the straps must fit in the chip's total budget less these 3%.
 
 At the workload's activity (sustained all-valid traffic, typical corner) the
-block draws 97.8 mW at 1.25 GHz and 94.6 mW at 1.125 GHz in release 4.0,
+block draws 97.9 mW at 1.25 GHz and 94.7 mW at 1.125 GHz on route-15,
 against 95.0 mW in release 3.0 and 150.7 mW in releases 1.0 to 2.1 at
 1.125 GHz: 66.3 mW in the macros, of which 64 mW is the 4 mW per macro that
-the IR analysis assumes, and 31.4 mW (1.25 GHz) or 28.3 mW (1.125 GHz) in the
+the IR analysis assumes, and 31.6 mW (1.25 GHz) or 28.4 mW (1.125 GHz) in the
 logic and its clock tree. The macros see clock edges only when they are read
 or written, so their real power depends on the overhead and readout
 traffic, and every macro figure is an estimate from a typical-only view.
@@ -439,9 +439,9 @@ of every port delay, so they stand alone.
 ``make check-views`` compares the views with the routed layout. It matches the
 LEF pins with the DEF, each Liberty model with OpenSTA on the routed netlist
 and its SPEF at the same corner, and reads each SDC afresh on the netlist. Its
-results for release 4.0 are in run views-07 (``runs/route-12.rst``): LEF pins
-exact, Liberty arcs within 4.4 ps (SS), 3.1 ps (TT) and 2.5 ps (FF) of
-OpenSTA, all four SDCs clean.
+results for route-15's layouts are in run views-11 (``runs/signoff-19.rst``):
+LEF pins exact, Liberty arcs within 5.0 ps of OpenSTA at SS, TT and FF, and
+every SDC clean, the capture SDCs included.
 
 Scan
 ====
@@ -625,8 +625,8 @@ mean of 504.0 ps (SS) and 293.6 ps (FF).
 The eight macros stand four in each bank, each 33.25 x 84 um, so the banks
 hold 22,344 um2 of macro where release 4.0 held 22,472 um2. The power grid
 and its pins are release 4.0's; the drop analysis takes 8 mW in each macro
-(64 mW in all) and gives 1.60% on ``VDD`` and 1.78% on ``VSS``. Power at the
-workload is 96.84 mW at 1.25 GHz (estimate on the macros). The chains have
+(64 mW in all) and gives 1.71% on ``VDD`` and 1.93% on ``VSS``. Power at the
+workload is 97.63 mW at 1.25 GHz (estimate on the macros). The chains have
 807 or 808 flops on ``clk_core`` (chains 0, 3, 6 and 9 have 807 and invert
 their data) and 95 on ``pclk`` (inverting); the chain order comes with the
 stitched netlist. Hold buffers take 9.64% of the standard-cell area (12,072
