@@ -101,4 +101,4 @@ capture-02,2026-12-23 c3d9037,capture,,,,,,,,make capture-classes on signoff-18'
 signoff-19,2026-12-23 c3d9037,signoff,62.3,0.0,7.8,,0,9350.6,66513,fresh clone with an empty build folder and HOME: SIGNOFF PASS dfr_1g25 and dfr_m8_1g25 (30 checks each; derivative setup 47.6 hold 5.0 power 97.63 mW); dfr (1.125 GHz) setup 151.2 power 94.72 mW and 0.785 of release 2.1's logic power; the dfr run was killed once for lack of memory and run again at 6475284 (runs/signoff-19.rst)
 ci-15,2026-12-23 c3d9037,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: passed in 20 minutes (with the monitor rules bench in both products)
 views-11,2026-12-23 6475284,signoff,,,,,,,,check_views on both products' views in the signoff-19 clone: VIEWS PASS (LEF 2341 pins; Liberty within 5.0 ps at SS TT FF; func shift and capture SDCs clean)
-release-6.0,2026-12-23 6475284,signoff,47.6,0.0,5.0,,0,9686.3,,signoff run signoff/dfr_m8_1g25.toml --release in the signoff-19 clone: SIGNOFF PASS (31 checks; record 17 of 17; nothing left unrun); release 4.0's block at both grades not run
+release-6.0,2026-12-23 6475284,signoff,47.6,0.0,5.0,,0,9686.3,,signoff run signoff/dfr_m8_1g25.toml --release in the signoff-19 clone: SIGNOFF PASS (31 checks; record 17 of 17; nothing left unrun); at 3768c2d dfr_1g25 and dfr --release also SIGNOFF PASS (31 checks each)

@@ -143,6 +143,9 @@ signoff/dfr_m8_1g25.toml --release`` in the clone at 6475284, which holds its
 records): SIGNOFF PASS, 31 checks passed, the record check 17 of 17, nothing
 left unrun.
 
-Not run here: the release runs of release 4.0's block at both grades,
-sign-off's DRC with four more seeds on the new GDS, and the power breakdown
+Release runs of release 4.0's block in the same clone at 3768c2d, which
+adds only the 1.125 GHz records: SIGNOFF PASS under ``signoff/dfr_1g25.toml``
+and ``signoff/dfr.toml``, 31 checks each, nothing left unrun.
+
+Not run here: sign-off's DRC with four more seeds on the new GDS, and the power breakdown
 by unit.

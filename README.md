@@ -15,7 +15,7 @@ derivative of the same block, from the same RTL, keeps the overhead in eight
 
 ![Routed layout: sixteen history macros in two banks, logic in the band between them](doc/layout_routed.png)
 
-**Status: release 6.0 in preparation: scan capture timed and closed, and two faults of the slice monitors mended, in both products; both layouts rebuilt and signed off under all three configurations (run signoff-19, commit 3768c2d); the derivative's release run passed, release 4.0's block's release runs are open.**
+**Status: release 6.0 in preparation: scan capture timed and closed, and two faults of the slice monitors mended, in both products; both layouts rebuilt and signed off under all three configurations (run signoff-19, commit 3768c2d); release runs passed under all three at 6475284 and 3768c2d.**
 
 Release 6.0 mends two faults of the slice monitors, seen at the block's
 ports in both products. A delay measurement ended on the level of the
@@ -64,9 +64,10 @@ to the working build's), and sign-off gave SIGNOFF PASS under `signoff/dfr_1g25.
 set of runs on the same layouts (signoff-18) failed only the faults check,
 on a fault entry of the project's own (corrected in 5a23ac4). `signoff run
 signoff/dfr_m8_1g25.toml --release` at 6475284 gave SIGNOFF PASS with 31
-checks and nothing left unrun (run release-6.0). The release runs of release
-4.0's block at both grades have not completed, so release 6.0 is not yet
-released; the figures below are signoff-19's (commit 3768c2d).
+checks and nothing left unrun (run release-6.0). At 3768c2d, which adds only
+the 1.125 GHz records, `--release` gave SIGNOFF PASS under
+`signoff/dfr_1g25.toml` and `signoff/dfr.toml`, 31 checks each, nothing left
+unrun. Release 6.0 is commit 3768c2d; the figures below are signoff-19's.
 
 Release 5.0 (commit df64882) adds a derivative for a chip whose memory set has the
 single-port 256-word, 256-bit macro (`fakeram7_256x256`) in place of the
@@ -300,9 +301,9 @@ tree step for late gated branches, both layouts rebuilt (route-15) with
 their own checks, the integration notes, tables and pictures of route-15,
 the capture class check on sign-off's parasitics of the new layouts, and
 sign-off of both layouts rebuilt in a fresh clone under all three
-configurations (signoff-19), the derivative's release run (release-6.0), and
+configurations (signoff-19), the release runs under all three configurations (release-6.0), and
 the view check of both products' new views (views-11). Not yet done for
-6.0: the release runs of release 4.0's block, sign-off's DRC with four more seeds on the new GDS, and the power breakdown
+6.0: sign-off's DRC with four more seeds on the new GDS, and the power breakdown
 by unit. CI passed on a fresh clone of c3d9037 (run ci-15).
 
 Open: no row in `signoff/pending` or `tb/pending`. Figures on macro paths and
